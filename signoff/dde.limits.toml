@@ -78,3 +78,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_pixel_rate_mps"
 min = 133.0
+
+# OUTLINE
+# Fixed at RTL freeze from 50 % starting utilization: die 505.494 x 103.680 um
+[[goal]]
+figure = "die_area_um2"
+max = 52410.0

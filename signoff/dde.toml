@@ -52,11 +52,33 @@ names = ["s_axi_bresp", "s_axi_rresp"]
 reason = "every response is OKAY, as the interface specifies"
 
 [[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches join scan chain segments on clock leaves whose skew would break hold in shift"
+
+[[allow]]
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "registers are whole 32-bit words, so the two lowest address bits are ignored, and no register has bits above 25"
 
-# The outline that 50 % starting utilization gave at RTL freeze
-[[goal]]
-figure = "die_area_um2"
-max = 52410
+# FAULTS
+# One more stage makes the return path 6 cycles, still inside its bound, and
+# the assertion on its planned 5 cycles fails.
+[[fault]]
+patch = "tests/faults/cell_return_extra_stage.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/warp_grid_extra_stage.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/filter_to_bank_delay.patch"
+fails = "bench"
+
+[[fault]]
+name = "moved_bus_station"
+build = "sed -i -f tests/cases/bus_station_moved.def.sed build/flow/results/6_final.def"
+command = "make bus-report DEF=build/flow/results/6_final.def"
+says = "um from its place"
+needs = ["build/flow/results/6_final.def"]
