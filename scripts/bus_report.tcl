@@ -1,6 +1,6 @@
 # SETTINGS
 foreach name {TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES ADDITIONAL_LIBS SET_RC_TCL SDC_FILE PLATFORM_DIR
-    MIN_ROUTING_LAYER MAX_ROUTING_LAYER BUS_DEF BUS_PLAN} {
+    MIN_ROUTING_LAYER MAX_ROUTING_LAYER BUS_DEF BUS_PLAN BUS_TOLERANCE} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     error "bus report: $name is not set"
   }
@@ -158,7 +158,8 @@ proc slack_text {slack} {
 # STATION TABLE
 set row_format "%-16s %5s  %-28s %5s %7s %7s %13s %8s %7s %9s"
 puts "Bus stations: [file tail $::env(BUS_DEF)], parasitics $parasitics"
-puts "Places in um from the west and south core edges; offset along the bus; slack in ps into the station."
+set tolerance $::env(BUS_TOLERANCE)
+puts "Places in um from the west and south core edges; offset along the bus, at most $tolerance um; slack in ps into the station."
 puts [format $row_format bus stage station cells x y planned offset spread slack]
 
 set stage_slacks [dict create]
@@ -193,6 +194,9 @@ dict for {bus fields} $bus_plan {
         set offset [expr {$x - $plan_x}]
       } else {
         set offset [expr {hypot($x - $plan_x, $y - $plan_y)}]
+      }
+      if {abs($offset) > $tolerance} {
+        dict lappend failures $bus "$station [format %.1f [expr {abs($offset)}]] um from its place"
       }
       set slack [worst_slack to $insts]
       puts [format $row_format $bus $stage $station $count [format %.1f $x] [format %.1f $y] \

@@ -4,6 +4,7 @@
 # extracted.
 BUS_DIR = build/bus
 BUS_PLAN ?= scripts/bus_plan.tcl
+BUS_TOLERANCE ?= $(STATION_TOLERANCE)
 BUS_THREADS ?= 2
 BUS_LAYOUTS = $(wildcard $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/3_place.def)
 DEF ?= $(if $(BUS_LAYOUTS),$(firstword $(shell ls -t $(BUS_LAYOUTS))))
@@ -11,7 +12,7 @@ SPEF ?=
 
 # One run: layout, plan and log
 define run_bus_report
-BUS_DEF=$(1) BUS_PLAN=$(2) BUS_SPEF=$(SPEF) openroad -no_splash -threads $(BUS_THREADS) -exit scripts/bus_report.tcl > $(3) 2>&1
+BUS_DEF=$(1) BUS_PLAN=$(2) BUS_SPEF=$(SPEF) BUS_TOLERANCE=$(BUS_TOLERANCE) openroad -no_splash -threads $(BUS_THREADS) -exit scripts/bus_report.tcl > $(3) 2>&1
 endef
 
 .PHONY: bus-report bus-report-cases
