@@ -20,6 +20,10 @@ gatesyn ref --top $(DESIGN_NAME) --threads $(THREADS) $(addprefix --lib ,$(SYNTH
 endef
 
 # LAYOUT
+# The router's own clean-up and its repair on extracted parasitics run as
+# the hook after detailed routing.
+export POST_DETAIL_ROUTE_TCL = tools/post_detail_route.tcl
+
 # A layout stage runs one script of flow/ to its end; --no-guess is left
 # off, because OpenROAD's own checks in the scripts decide.
 define run_layout
