@@ -31,7 +31,7 @@ FINAL_DEF = $(RESULTS_DIR)/6_final.def
 FINAL_NETLIST = $(RESULTS_DIR)/6_final.v
 FINAL_GDS = $(RESULTS_DIR)/6_final.gds
 
-.PHONY: synth floorplan global-place place cts route finish gds eqcheck early check-floorplan check-floorplan-cases ci-flow clean-flow picture
+.PHONY: synth floorplan global-place place cts route finish gds eqcheck early check-floorplan check-floorplan-cases ci-flow clean-flow picture hold-classes
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -52,7 +52,7 @@ $(FLOORPLAN_DB): $(SYNTH_NETLIST) flow/floorplan.py flow/floorplan.tcl flow/pdn.
 # PLACEMENT
 global-place: $(GLOBAL_DB)
 
-$(GLOBAL_DB): $(FLOORPLAN_DB) flow/global_place.tcl flow/scan_stitch.tcl
+$(GLOBAL_DB): $(FLOORPLAN_DB) flow/global_place.tcl flow/bus_stations.tcl $(BUS_PLAN) flow/scan_stitch.tcl
 	$(call run_layout,flow/global_place.tcl,3_1_global)
 
 $(RESULTS_DIR)/3_1_global.def $(RESULTS_DIR)/3_1_global.v: $(GLOBAL_DB) ;
@@ -75,7 +75,7 @@ $(CTS_DB): $(PLACE_DB) flow/cts.tcl flow/corners.tcl flow/tree_constraints.tcl f
 # on any overflow.
 route: $(ROUTE_DB)
 
-$(ROUTE_DB): $(CTS_DB) flow/route.tcl
+$(ROUTE_DB): $(CTS_DB) flow/route.tcl $(POST_DETAIL_ROUTE_TCL)
 	$(call run_layout,flow/route.tcl,5_route)
 
 # FINISH
@@ -137,6 +137,15 @@ ci-flow:
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
+
+# HOLD BUFFERS
+# The hold buffers of the final layout, or of HOLD_DB, by class of path.
+HOLD_DB ?= $(FINAL_DB)
+hold-classes: export HOLD_DB := $(HOLD_DB)
+hold-classes:
+	test -f $(HOLD_DB) || (echo "hold-classes: no database $(HOLD_DB)"; exit 1)
+	$(call run_layout,scripts/hold_classes.tcl,hold_classes)
+	sed -n '/^Hold buffers/,$$p' $(LOGS_DIR)/hold_classes.log | tee $(REPORTS_DIR)/hold_classes.rpt
 
 include tests/tests.mk
 include tests/checks.mk

@@ -292,6 +292,21 @@ The places follow from the bus ends and the 120 um limit:
   centred on the core (x = 250.1), at mid-height (y = 49.7), 50 um from
   either pin edge.
 
+The flow holds every station at its place. After a first global placement,
+``flow/bus_stations.tcl`` reads the plan, finds each station's cells by
+their hierarchical names, and moves them into a band that reaches 4 um to
+either side of the planned x. The cells keep the heights that the first
+placement gave them, which follow the wires they serve, and a cell that
+lands on an SRAM is pushed above or below it. The warp-grid register row is
+also moved to its planned y. The station cells are then fixed while a
+second, incremental global placement places the rest of the logic around
+them, and are freed again for legalization and repair. Repair buffers on
+the wires between stations are placed where the placer needs them.
+
+The tolerance along the bus is 10 um. A station whose mean register place
+lies further than that from its planned x (for the warp grid, from its
+planned x and y) fails the bus report.
+
 The plan itself is data in ``scripts/bus_plan.tcl``. For every bus it
 holds the pattern that its station names match and, stage by stage, each
 station's name and planned x (x and y for the warp grid).
@@ -323,8 +338,8 @@ The report works as follows:
   ``u_sent_st1`` also starts the counter events, the beat sent's last
   stage includes the hop to ``u_count_st2``.
 
-A bus fails when a planned station is missing, when a station that matches
-the bus is not in the plan, when a stage has negative slack or when a
+A bus fails when a planned station is missing or lies more than 10 um from
+its planned place, when a station that matches the bus is not in the plan, when a stage has negative slack or when a
 stage has no timed path. A ``dde_station`` instance that matches no bus
 fails the report as well. The report prints one PASS or FAIL line per bus
 and exits with 1 on any failure.
@@ -334,6 +349,7 @@ must fail with a FAIL line:
 
 - ``bus_station_renamed.def.sed`` renames slice 6's last broadcast station
   in the layout
+- ``bus_station_moved.def.sed`` moves the descriptor station 50 um east
 - ``bus_clock_300ps.sdc.sed`` sets a 300 ps clock
 - ``bus_plan_step_three_stations.tcl`` expects a third step station
 

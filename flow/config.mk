@@ -41,6 +41,7 @@ export CLOCK_PIN_OFFSET = 2
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
 export TAPCELL_DISTANCE = 25
 export TAPCELL_ROW_MIN_WIDTH = 4
+export TAPCELL_HALO_X = 0.054
 
 # SCAN
 export SCAN_CHAINS = 16
@@ -49,9 +50,18 @@ export SCAN_SWAP_CELLS = DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L \
                          DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
 export SCAN_UNSWAPPED_CELLS = DFFASRHQNx1_ASAP7_75t_L
 export SCAN_OUT_GATE = AND2x2_ASAP7_75t_L
+# Where a chain passes from one clock leaf to a later one, a latch that is
+# open while the launching leaf is low holds the data for half a cycle.
+export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L
+export SCAN_LOCKUP_CELLS = DLL*_ASAP7_75t_*
 
 # PLACEMENT
+# The bus stations are fixed at their planned places for the final global
+# placement. The bus report allows them the tolerance below.
 export PLACE_DENSITY = 0.60
+export BUS_PLAN = scripts/bus_plan.tcl
+export STATION_HALF_BAND = 4
+export STATION_TOLERANCE = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -97,6 +107,9 @@ export SRAM_CLOCK_OFFSET_SLOW_MAX = 110
 export SRAM_CLOCK_STAGE_LENGTH = 60
 export SRAM_CLOCK_STAGE_DELAY = 15
 export HOLD_SLACK_MARGIN = 10
+# The delay cells stay out of synthesis and setup repair with the other
+# small cells, and serve hold repair alone.
+export HOLD_BUFFER_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # ROUTING
 export ROUTING_LAYER_ADJUSTMENT = 0.25

@@ -94,6 +94,43 @@ puts "scan: chains put in leaf order, [join $lengths {, }] flops, $removed cells
 
 estimate_parasitics -placement
 
+# LOCKUP LATCHES
+# Where a chain passes to another leaf and the shift path has less hold
+# slack than the repair margin, the skew between the leaves is the cause. A
+# latch on the launching leaf, open while that clock is low, passes the
+# data half a cycle late, so hold no longer depends on the skew.
+set lockup_master [[ord::get_db] findMaster $::env(SCAN_LOCKUP_CELL)]
+set lockups 0
+set joins 0
+foreach order [scan_chains] {
+  set previous {}
+  foreach inst $order {
+    set launch $previous
+    set previous $inst
+    if {$launch eq ""} continue
+    set launch_clock [[$launch findITerm CLK] getNet]
+    if {$launch_clock eq [[$inst findITerm CLK] getNet]} continue
+    incr joins
+    set slack [get_property [get_pins [$inst getName]/SI] slack_min]
+    if {$slack >= $::env(HOLD_SLACK_MARGIN)} continue
+    set scan_input [$inst findITerm SI]
+    set chain_net [$scan_input getNet]
+    set latch [odb::dbInst_create $block $lockup_master scan_lockup_$lockups]
+    set latch_output [odb::dbNet_create $block scan_lockup_net_$lockups]
+    $scan_input disconnect
+    $scan_input connect $latch_output
+    [$latch findITerm Q] connect $latch_output
+    [$latch findITerm D] connect $chain_net
+    [$latch findITerm CLK] connect $launch_clock
+    $latch setLocation {*}[$launch getLocation]
+    $latch setPlacementStatus PLACED
+    incr lockups
+  }
+}
+puts "scan: $lockups lockup latches at $joins joins between clock leaves"
+detailed_placement
+estimate_parasitics -placement
+
 proc late_arrival {pin corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
   if {![regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
@@ -277,7 +314,9 @@ if {[worst_slack -max] < 0} {
   set_dont_use $::env(DONT_USE_CELLS)
   repair_timing -setup -skip_pin_swap
 }
+unset_dont_use $::env(HOLD_BUFFER_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set_dont_use $::env(HOLD_BUFFER_CELLS)
 detailed_placement
 optimize_mirroring
 check_placement -verbose

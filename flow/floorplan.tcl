@@ -91,10 +91,12 @@ foreach place $pin_places {
 }
 
 # TAPS
+# Rows stop one site short of the SRAMs, whose pinless edges would
+# otherwise take the ends of the M1 and M2 rails on their obstructions.
 tapcell -distance $::env(TAPCELL_DISTANCE) \
   -tapcell_master $::env(TAP_CELL_NAME) \
   -endcap_master $::env(TAP_CELL_NAME) \
-  -halo_width_x 0 \
+  -halo_width_x $::env(TAPCELL_HALO_X) \
   -halo_width_y 0 \
   -row_min_width $::env(TAPCELL_ROW_MIN_WIDTH)
 

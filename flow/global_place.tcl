@@ -9,6 +9,15 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
+# BUS STATIONS
+source flow/bus_stations.tcl
+global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
+foreach cells [dict values $cells_of] {
+  foreach inst $cells {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 

@@ -33,6 +33,7 @@ report_slacks $timing_report "before repair"
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap
+unset_dont_use $::env(HOLD_BUFFER_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental
@@ -56,19 +57,24 @@ if {$antennas > 0} {
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -verbose 1
-finish_route
 
 # ROUTED TIMING REPAIR
 # Extracted wires cost hold at the fast corner a few picoseconds over the
-# global route's estimate, so hold is repaired once more on them.
-repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN) \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-  -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+# global route's estimate, so hold is repaired once more on them, by the
+# router's own step.
+source $::env(POST_DETAIL_ROUTE_TCL)
+set_dont_use $::env(HOLD_BUFFER_CELLS)
+
+# ROUTER CHECK
+# Any marker left stops the stage.
 set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
-detailed_route -check_only -output_drc $drc_report
+drt::check_drc -output_file $drc_report
 set violations [regexp -all -line {^violation type:} [read [set file [open $drc_report]]]]
 close $file
 puts "route: $violations violations after detailed routing"
+if {$violations > 0} {
+  error "route: $violations violations left, see $drc_report"
+}
 
 # CHECKS
 check_tree_constraints $::env(REPORTS_DIR)/5_check_setup.rpt

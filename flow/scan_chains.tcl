@@ -17,6 +17,10 @@ proc scan_source {net} {
     if {[string match SDFH* $master]} {
       return $inst
     }
+    if {[string match $::env(SCAN_LOCKUP_CELLS) $master]} {
+      set net [[$inst findITerm D] getNet]
+      continue
+    }
     if {![regexp {^(BUF|INV|HB)} $master]} {
       return ""
     }

@@ -217,6 +217,8 @@ class Cell:
             return "scan_flop"
         if "CLK" in pins and self.outputs == ["GCLK"]:
             return "clock_gate"
+        if pins == {"CLK", "D"} and len(self.outputs) == 1 and re.search(r"if\(!CLK\)\w+=D;", body):
+            return "lockup_latch"
         if len(self.inputs) == 1 and len(self.outputs) == 1:
             source, target = self.inputs[0], self.outputs[0]
             if f"assign{target}={source};" in body:
@@ -374,6 +376,9 @@ def trace_chain(design, chain, claimed, problems):
             start = driver[1]
             break
         instance, pin = driver
+        if design.kind(instance) == "lockup_latch":
+            net = design.single(instance, "D")
+            continue
         if design.kind(instance) != "scan_flop":
             problems.append(f"chain {chain}: after {len(flops)} flops from {port}, net {net} is driven by "
                             f"{describe(driver)}")
