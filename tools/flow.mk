@@ -40,7 +40,7 @@ endef
 # RTL leaves open (x, undriven, full_case, parallel_case), the golden's x
 # may take any value; a proof under golden_x: free then never ends.
 EQCHECK_DIR = $(realpath $(BUILD_DIR))/eqcheck
-define run_eqcheck
+define run_equivalence
 rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
 cp $(RESULTS_DIR)/1_synth_reference.v $(RESULTS_DIR)/1_synth_reference.v.boxes $(EQCHECK_DIR)/in/
 cp $(1) $(EQCHECK_DIR)/in/netlist.v
