@@ -31,7 +31,7 @@ FINAL_DEF = $(RESULTS_DIR)/6_final.def
 FINAL_NETLIST = $(RESULTS_DIR)/6_final.v
 FINAL_GDS = $(RESULTS_DIR)/6_final.gds
 
-.PHONY: synth floorplan global-place place cts route finish gds eqcheck early check-floorplan check-floorplan-cases ci-flow clean-flow picture hold-classes
+.PHONY: synth floorplan global-place place cts route finish gds equivalence early check-floorplan check-floorplan-cases ci-flow clean-flow picture hold-classes
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -98,8 +98,8 @@ $(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py
 	tail -3 $(LOGS_DIR)/6_gds.log
 
 # CHECKS
-eqcheck: $(CHECK_NETLIST)
-	$(call run_eqcheck,$(CHECK_NETLIST))
+equivalence: $(CHECK_NETLIST)
+	$(call run_equivalence,$(CHECK_NETLIST))
 
 early: $(CHECK_DEF)
 	signoff run signoff/dde.toml -j $(THREADS) --out $(BUILD_DIR)/early --early $(CHECK_DEF)
@@ -133,7 +133,7 @@ check-floorplan-cases: $(CHECK_DEF)
 # cells on rows.
 ci-flow:
 	$(MAKE) place
-	$(MAKE) eqcheck early check-floorplan
+	$(MAKE) equivalence early check-floorplan
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
@@ -150,6 +150,7 @@ hold-classes:
 include tests/tests.mk
 include tests/checks.mk
 include tests/bus.mk
+include flow/views.mk
 
 # PICTURE
 # The placed layout without its supply wiring, for the README.

@@ -17,7 +17,7 @@ UNIT_CELLS = rtl/dde_clock_gate.sv rtl/dde_reset_sync.sv rtl/dde_station.sv test
 # cleanly and its last line starts with BENCH PASS.
 define unit_run
 	@mkdir -p $(UNIT_DIR)
-	@$(SIM) $(CELL_MODELS) $(3) --top $(2) $(if $(4),$(call SIM_PARAM,$(4))) $(call SIM_SEED,$(5)) +seed=$(5) \
+	@$(SIM) $(CELL_MODELS) $(3) $(call SIM_TOP,$(2)) $(if $(4),$(call SIM_PARAM,$(4))) $(call SIM_SEED,$(5)) +seed=$(5) \
 		> $(UNIT_DIR)/$(1).log 2>&1 || (tail -20 $(UNIT_DIR)/$(1).log; echo "$(1): FAIL"; exit 1)
 	@tail -1 $(UNIT_DIR)/$(1).log | grep -q '^BENCH PASS' || (tail -20 $(UNIT_DIR)/$(1).log; echo "$(1): FAIL"; exit 1)
 	@echo "$(1): $$(tail -1 $(UNIT_DIR)/$(1).log)"
@@ -52,13 +52,17 @@ ci: model-test unit-test bench-signoff ci-flow checks checks-cases bus-report
 # The layout from the RTL to the GDS, then the sign-off command and the
 # project's own checks on the final netlist and layout. Every step runs, and
 # the target fails if any of them failed.
+# SIGNOFF_ARGS passes --record or --release to the command.
 SIGNOFF_OUT = build/signoff/dde
+SIGNOFF_ARGS ?=
 
-signoff: gds
+signoff: gds views
 	@status=0; \
-	signoff run signoff/dde.toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/dde.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory xcheck NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory slvt-share NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory bus-report DEF=$(FINAL_DEF) || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
 	exit $$status

@@ -1,0 +1,1 @@
+/^  PIN clk$/,/^  END clk$/s/LAYER M5 ;/LAYER M4 ;/

@@ -1,0 +1,1 @@
+s/^\(  \(PIN\|END\) \)desc_last$/\1desc_las/
