@@ -40,7 +40,9 @@ set_case_analysis 0 [get_ports {scan_in[*]}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-source /opt/signoff/sdc.tcl
+# Port budgets count from the registers' mean clock arrival, which the
+# sign-off installation's helper gives. SIGNOFF_HOME names that installation.
+source $::env(SIGNOFF_HOME)/sdc.tcl
 set clk_outside [at_mean_arrival clk]
 set axi_outside [at_mean_arrival s_axi_aclk]
 

@@ -27,7 +27,10 @@ write_def $::env(RESULTS_DIR)/6_final.def
 write_verilog -remove_cells $::env(FILL_CELLS) $::env(RESULTS_DIR)/6_final.v
 
 # REPORTS
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+# The timer takes the extraction through a SPEF file.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $::env(RESULTS_DIR)/6_final.spef
 set timing_report $::env(REPORTS_DIR)/6_final_timing.rpt
 report_worst_slack -max > $timing_report
 report_tns >> $timing_report

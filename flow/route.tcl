@@ -30,11 +30,13 @@ set timing_report $::env(REPORTS_DIR)/5_1_global_route_timing.rpt
 file delete $timing_report
 report_slacks $timing_report "before repair"
 
+# Hold is left to the repair on extracted wires. The global-route estimate
+# puts up to 80 ps more latency on the register tree's trunk than on the
+# short SRAM clock strings, so hold repair here padded some 400 SRAM read
+# paths that meet hold by over 70 ps once routed.
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap
-unset_dont_use $::env(HOLD_BUFFER_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
