@@ -82,3 +82,16 @@ build = "sed -i -f tests/cases/bus_station_moved.def.sed build/flow/results/6_fi
 command = "make bus-report DEF=build/flow/results/6_final.def"
 says = "um from its place"
 needs = ["build/flow/results/6_final.def"]
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/dde.lef"
+built = "build/flow/views/dde.lef"
+
+[[rebuilt]]
+committed = "views/dde_ss.lib"
+built = "build/flow/views/dde_ss.lib"
+
+[[rebuilt]]
+committed = "views/dde_ff.lib"
+built = "build/flow/views/dde_ff.lib"
