@@ -31,7 +31,7 @@ FINAL_DEF = $(RESULTS_DIR)/6_final.def
 FINAL_NETLIST = $(RESULTS_DIR)/6_final.v
 FINAL_GDS = $(RESULTS_DIR)/6_final.gds
 
-.PHONY: synth floorplan global-place place cts route finish gds equivalence early check-floorplan check-floorplan-cases ci-flow clean-flow picture hold-classes
+.PHONY: synth floorplan global-place place cts route finish gds equivalence early check-floorplan check-floorplan-cases ci-flow clean-flow picture hold-classes worst-paths
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -146,6 +146,16 @@ hold-classes:
 	test -f $(HOLD_DB) || (echo "hold-classes: no database $(HOLD_DB)"; exit 1)
 	$(call run_layout,scripts/hold_classes.tcl,hold_classes)
 	sed -n '/^Hold buffers/,$$p' $(LOGS_DIR)/hold_classes.log | tee $(REPORTS_DIR)/hold_classes.rpt
+
+# WORST PATHS
+# The worst setup endpoints of the final layout at the slow corner, by class.
+worst-paths: export PATHS_DB := $(FINAL_DB)
+worst-paths: export PATHS_SPEF := $(RESULTS_DIR)/6_final.spef
+worst-paths: export PATHS_COUNT := 20
+worst-paths:
+	test -f $(PATHS_SPEF) || (echo "worst-paths: no parasitics $(PATHS_SPEF)"; exit 1)
+	$(call run_layout,scripts/worst_paths.tcl,worst_paths)
+	sed -n '/^Worst setup endpoints/,$$p' $(LOGS_DIR)/worst_paths.log | tee $(REPORTS_DIR)/worst_paths.rpt
 
 include tests/tests.mk
 include tests/checks.mk

@@ -6,36 +6,7 @@
 read_db $::env(HOLD_DB)
 set block [ord::get_db_block]
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc is_buffer {inst} {
-  regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
-}
-
-# The clock port behind a clock pin, through buffers and clock gates.
-proc clock_root {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
-    set net [[$inst findITerm $input] getNet]
-  }
-  return ""
-}
+source scripts/clock_query.tcl
 
 # The first driver before the buffers: a port name or an instance.
 proc source_of {net} {
