@@ -300,8 +300,10 @@ placement gave them, which follow the wires they serve, and a cell that
 lands on an SRAM is pushed above or below it. The warp-grid register row is
 also moved to its planned y. The station cells are then fixed while a
 second, incremental global placement places the rest of the logic around
-them, and are freed again for legalization and repair. Repair buffers on
-the wires between stations are placed where the placer needs them.
+them. Last, each station cell takes the nearest free site in its band and
+stays fixed for the rest of the flow, so that neither legalization, repair
+nor the clock tree can move it. Repair buffers on the wires between
+stations are placed where the placer needs them.
 
 The tolerance along the bus is 10 um. A station whose mean register place
 lies further than that from its planned x (for the warp grid, from its

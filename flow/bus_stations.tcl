@@ -91,3 +91,90 @@ dict for {station place} $place_of {
   }
   puts "bus stations: $station, [llength $cells] cells moved by [format %+.1f [ord::dbu_to_microns $shift_x]] um"
 }
+
+# LEGAL PLACES
+# Once the final global placement stands, every station cell takes the
+# nearest free site in its band, around the fixed taps and the SRAMs, and
+# stays fixed for the rest of the flow, so that neither legalization nor
+# the clock tree can carry a station away.
+proc legalize_stations {} {
+  global place_of cells_of block core_x macro_boxes half_band
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set is_station [dict create]
+  foreach inst [concat {*}[dict values $cells_of]] {
+    dict set is_station $inst 1
+  }
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} continue
+    if {[dict exists $is_station $inst]} continue
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] [$box yMax]]
+  }
+  set rows [lsort -integer -index 0 $rows]
+  set moved 0
+  set worst 0
+  dict for {station place} $place_of {
+    set planned_x [expr {$core_x + [ord::microns_to_dbu [lindex $place 0]]}]
+    foreach inst [dict get $cells_of $station] {
+      set master [$inst getMaster]
+      set width [$master getWidth]
+      lassign [$inst getLocation] want_x want_y
+      set best {}
+      foreach row $rows {
+        lassign $row row_y row_low row_high orient row_top
+        if {$row_top - $row_y != [$master getHeight]} continue
+        set low [expr {max($row_low, $planned_x - $half_band)}]
+        set high [expr {min($row_high, $planned_x + $half_band) - $width}]
+        if {$high < $low} continue
+        set dy [expr {abs($row_y - $want_y)}]
+        if {[llength $best] && $dy >= [lindex $best 0]} continue
+        set start [expr {$row_low + (($low - $row_low + $site_width - 1) / $site_width) * $site_width}]
+        set found {}
+        for {set x $start} {$x <= $high} {incr x $site_width} {
+          set free 1
+          foreach span [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}] {
+            lassign $span x1 x2
+            if {$x < $x2 && $x + $width > $x1} {
+              set free 0
+              break
+            }
+          }
+          if {$free} {
+            foreach box $macro_boxes {
+              lassign $box x1 y1 x2 y2
+              if {$x < $x2 && $x + $width > $x1 && $row_y < $y2 && $row_top > $y1} {
+                set free 0
+                break
+              }
+            }
+          }
+          if {$free && (![llength $found] || abs($x - $want_x) < abs([lindex $found 0] - $want_x))} {
+            set found [list $x]
+          }
+        }
+        if {[llength $found]} {
+          set best [list $dy [lindex $found 0] $row_y $orient]
+        }
+      }
+      if {![llength $best]} {
+        error "bus stations: no free site in the band of $station for [$inst getName]"
+      }
+      lassign $best dy x y orient
+      dict lappend taken $y [list $x [expr {$x + $width}]]
+      set distance [expr {abs($x - $want_x) + $dy}]
+      set worst [expr {max($worst, $distance)}]
+      $inst setPlacementStatus PLACED
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      incr moved
+    }
+  }
+  puts "bus stations: $moved cells on legal sites in their bands, moved at most [format %.1f [ord::dbu_to_microns $worst]] um"
+}

@@ -12,11 +12,7 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 # BUS STATIONS
 source flow/bus_stations.tcl
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
-foreach cells [dict values $cells_of] {
-  foreach inst $cells {
-    $inst setPlacementStatus PLACED
-  }
-}
+legalize_stations
 
 # SCAN CHAINS
 source flow/scan_stitch.tcl

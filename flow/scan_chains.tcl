@@ -21,7 +21,7 @@ proc scan_source {net} {
       set net [[$inst findITerm D] getNet]
       continue
     }
-    if {![regexp {^(BUF|INV|HB)} $master]} {
+    if {![regexp {^(BUF|INV|HB|CKINV)} $master]} {
       return ""
     }
     set net [[$inst findITerm A] getNet]

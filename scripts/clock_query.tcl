@@ -8,7 +8,7 @@ proc driver_of {net} {
 }
 
 proc is_buffer {inst} {
-  regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
+  regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]
 }
 
 # The clock port behind a clock pin, through buffers and clock gates.
