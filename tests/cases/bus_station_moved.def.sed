@@ -1,2 +1,2 @@
 # The descriptor station moved 50 um east of its planned place
-/^ *- u_desc_st1\./s/PLACED ( [0-9]* /PLACED ( 420000 /
+/^ *- u_desc_st1\./s/\(PLACED\|FIXED\) ( [0-9]* /\1 ( 420000 /
