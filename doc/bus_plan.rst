@@ -355,12 +355,14 @@ must fail with a FAIL line:
 - ``bus_clock_300ps.sdc.sed`` sets a 300 ps clock
 - ``bus_plan_step_three_stations.tcl`` expects a third step station
 
-Results on the placed layout
+Results on the routed layout
 ----------------------------
 
-On the placed layout (detailed placement with setup repair, ideal clocks,
-parasitics estimated from the placement) every bus has its planned station
-count and every stage meets its cycle. The report took 55 s.
+On the routed layout of the clean rebuild (r13, propagated clocks,
+parasitics extracted from the routing) every bus has its planned stations,
+every station lies within 1.9 um of its planned place and spreads over at
+most 6.8 um, and every stage meets its cycle. ``runs/r13_bus_report.txt``
+holds the report.
 
 .. list-table::
    :header-rows: 1
@@ -372,107 +374,56 @@ count and every stage meets its cycle. The report took 55 s.
      - result
    * - filter broadcast
      - 11/11
-     - 3 (2 to 3)
-     - +359.4
+     - 4 (3 to destination)
+     - +346.1
      - PASS
    * - cell return
      - 16/16
-     - 2 (1 to 2)
-     - +233.5
+     - 3 (2 to destination)
+     - +338.3
      - PASS
    * - descriptor
      - 1/1
-     - 1 (lanes to station)
-     - +443.1
+     - 2 (1 to destination)
+     - +348.5
      - PASS
    * - warp grid
      - 1/1
-     - 2 (register to pins)
-     - +228.2
+     - 1 (source to 1)
+     - +258.2
      - PASS
    * - geometry
      - 1/1
-     - 1 (input unit to station)
-     - +240.9
+     - 2 (1 to destination)
+     - +441.2
      - PASS
    * - gather start
      - 10/10
-     - 2 (1 to 2)
-     - +309.0
+     - 3 (2 to destination)
+     - +348.4
      - PASS
    * - step
      - 2/2
-     - 1 (controller to 1)
-     - +239.9
+     - 3 (2 to destination)
+     - +389.9
      - PASS
    * - push report
      - 2/2
-     - 1 (input unit to 1)
-     - +212.7
+     - 1 (source to 1)
+     - +111.3
      - PASS
    * - counter events
      - 4/4
-     - 4 (3 to 4)
-     - +413.8
+     - 5 (4 to destination)
+     - +346.8
      - PASS
    * - beat sent
      - 1/1
-     - 2 (station to controller)
-     - +373.8
+     - 2 (1 to destination)
+     - +462.8
      - PASS
 
-The placer does not follow the plan yet, because nothing holds the
-stations to their places. It puts most stations near one end of their
-hop, which leaves one long hop and one short one, and it pulls the bits
-of a wide station apart toward their destinations:
-
-.. list-table::
-   :header-rows: 1
-
-   * - station
-     - x (um)
-     - offset (um)
-     - spread (um)
-   * - ``u_bcast_st1``
-     - 229.1
-     - +70.9
-     - 395.0
-   * - ``u_bcast_st2_east``
-     - 337.1
-     - +76.7
-     - 254.7
-   * - ``u_desc_st1``
-     - 347.5
-     - -20.4
-     - 152.7
-   * - ``u_gstart_st1_east``
-     - 152.5
-     - -203.5
-     - 6.6
-   * - ``u_step_st1``
-     - 59.2
-     - -129.5
-     - 22.9
-   * - ``u_report_st2``
-     - 52.6
-     - -136.1
-     - 60.9
-   * - ``u_geometry_st1``
-     - 42.9
-     - -110.0
-     - 9.2
-   * - ``gen_slice[1].u_return_st2``
-     - 87.6
-     - -123.5
-     - 3.2
-   * - ``u_feedthrough``
-     - 250.6 (y = 68.1)
-     - 18.4
-     - 40.6
-
-The longest hop today is the 294 um from ``u_gstart_st1_east``, which sits
-in slice 2 beside its western twin, to slice 7. With more than 200 ps left
-in every stage this costs nothing yet, but such hops will be the first bus
-paths to lose margin to the clock skew and the routed wires. Hold, skew
-and routed parasitics are not judged here, because the layout has no
-clock tree yet.
+The tightest stage is the first of the push report, from the input unit
+to ``u_report_st1``, with 111 ps to spare. Every other stage has more than
+250 ps, so the routed wires and the clock skew have not made any hop
+critical.

@@ -7,7 +7,8 @@ of the plan added three cases (R-1 to R-3). Every finding below changed the
 plan or the specification, or states why it did not, and names the test or
 run that covers it. Test names are bench runs (``+test=...`` of
 ``tb/dde_tb.sv``), unit tests under ``tests/unit/``, model tests in
-``tests/test_model.py`` and sign-off checks.
+``tests/test_model.py`` and sign-off checks. Runs are those of ``runs/``,
+and r11 is the whole sign-off of the clean rebuild.
 
 .. list-table::
    :header-rows: 1
@@ -78,14 +79,14 @@ run that covers it. Test names are bench runs (``+test=...`` of
        below the SRAMs' 50 ps hold.
      - moderate
      - Size the offset at the fast corner.
-     - hold at the fast corner on every SRAM input, first routed run
+     - sign-off hold at the fast corner on every SRAM input, r11
    * - DR-10
      - Two clock trees built apart needed about 200 ps of hold padding on
        the crossing registers.
      - moderate
      - Build the ``s_axi_aclk`` tree to the ``clk`` tree's insertion at
        the crossing registers.
-     - hold at the fast corner on the crossing paths, first routed run
+     - sign-off hold at the fast corner on the crossing paths, r11
    * - DR-11
      - The 18-column apron is one column short on each side of a strip.
      - moderate
@@ -96,7 +97,7 @@ run that covers it. Test names are bench runs (``+test=...`` of
      - The IR-drop limit is shared with the top's grid.
      - moderate
      - None; 3 % is this block's share.
-     - sign-off ``ir`` check from the planned feed points
+     - sign-off ``ir`` check from the planned feed points, r11
    * - DR-13
      - A flat region has a zero norm.
      - minor
@@ -106,13 +107,14 @@ run that covers it. Test names are bench runs (``+test=...`` of
      - Slices at a 44 um pitch with halos did not fit their band.
      - minor
      - Slices back to back at a 45.5 um pitch, halos on pin edges only.
-     - ``scripts/check_floorplan.py`` in CI
+     - ``scripts/check_floorplan.py`` in CI and in r11
    * - DR-15
      - 96 warp-grid flops in one row did not fit the centre, and the clock
        pin sat in the window.
      - minor
      - Three or four rows under the window; the clock pin beside it.
-     - ``scripts/check_floorplan.py``; the bus script's warp-grid slack
+     - ``scripts/check_floorplan.py``; the bus report's warp-grid station
+       and slack on the routed layout, r11
    * - R-1
      - After a lost line the next first-line marker belonged to strip 3,
        which passed as strip 2 with tags 238 columns low.
@@ -128,7 +130,7 @@ run that covers it. Test names are bench runs (``+test=...`` of
      - A 20 ps pin-to-pin skew allowance is added to the uncertainty
        between the clocks, and the integration notes make it a limit of
        the top.
-     - sign-off timing with ``constraints/func.sdc``
+     - sign-off timing with ``constraints/func.sdc``, r11
    * - R-3
      - Strip origins were fixed for 256 columns although ``W`` is
        programmable.

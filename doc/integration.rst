@@ -2,9 +2,40 @@ Integration notes
 =================
 
 These notes are for the SoC top and the two neighbouring blocks. The block
-is ``dde``, 504.5 x 103.7 um (core 500.2 x 99.4 um), placed in the slot
-between the ISP statistics block (north) and the warp engine (south), long
-axis east-west.
+is ``dde``, a hard block of 505.494 x 103.680 um (core 501.174 x 99.360 um),
+placed in the slot between the ISP statistics block (north) and the warp
+engine (south), long axis east-west. It is handed over as views built from
+the routed layout by ``make views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - committed
+   * - LEF abstract
+     - ``views/dde.lef``
+     - yes
+   * - Liberty port timing model, ``func`` mode, SS and FF
+     - ``views/dde_ss.lib``, ``views/dde_ff.lib``
+     - yes
+   * - routed GDS
+     - ``build/flow/results/6_final.gds``
+     - no
+   * - netlist with and without fillers and taps
+     - ``build/flow/views/dde.v``, ``dde_logic.v``
+     - no
+   * - SPEF at SS and FF
+     - ``build/flow/views/dde_ss.spef``, ``dde_ff.spef``
+     - no
+   * - SDC of both modes as signed off
+     - ``build/flow/views/dde_func.sdc``, ``dde_shift.sdc``
+     - no
+
+``make check-views`` holds the LEF to the routed DEF (pin names, layers,
+shapes, edges and order) and the two models to flat timing of the routed
+block at their corners, within 2 % or 2 ps. The sign-off compares the
+committed LEF and models with the ones just built.
 
 Pins
 ----
@@ -30,7 +61,8 @@ Pins
        it
      - M5
 
-The warp-grid bits keep one order on both edges, bit 0 at the west end of
+Every pin's place is in :doc:`pins`, which is generated from the routed
+DEF. The warp-grid bits keep one order on both edges, bit 0 at the west end of
 the window, at a 0.432 um pitch, so that each bit runs straight down
 through its one register. We propose this order to both neighbours: the ISP
 statistics block drives bit ``i`` at the same x as our ``warp_grid_in[i]``,
@@ -41,10 +73,20 @@ later.
 Clocks and resets
 -----------------
 
+- ``clk`` enters on the south edge just east of the warp-grid window, and
+  ``s_axi_aclk`` on the west edge among the AXI pins (M5 and M4, see
+  :doc:`pins`).
 - ``s_axi_aclk`` must be ``clk`` divided by two, with rising edges aligned
   at the block's pins. The block is signed off with up to 20 ps of skew
   between the two pins, added to the uncertainty between the clocks. The
   top must hold the skew between the two pins within 20 ps at every corner.
+- The models contain the clock insertion delay as clock-tree arcs of the
+  clock pins. From ``clk`` the registers are reached after 348 to 393 ps
+  at SS and 227 to 251 ps at FF (latest arrival, over the input slew
+  range), and the SRAMs, which are clocked early, from 187 ps at SS and
+  124 ps at FF. ``s_axi_aclk`` is delayed inside the block to match: 341 to
+  373 ps at SS and 207 to 221 ps at FF. The top balances its tree to these
+  figures.
 - ``rst_n`` is asynchronous and synchronized inside. ``s_axi_aresetn`` is
   synchronous to ``s_axi_aclk`` and must meet the AXI input budget.
 - The matcher shares ``rst_n``. A core reset can cut a descriptor between
@@ -57,7 +99,14 @@ Port budgets
 
 The block takes the share of the period below at each port, counted from
 the mean clock arrival at its registers. The rest belongs to the top and
-the neighbour.
+the neighbour. The models were written with these budgets in place, and
+their setup and hold arcs already contain the block's 5 % derates. Their
+clock-to-output and clock-tree arcs do not, so the top applies its own
+derates to them. For hold, the budgets give a minimum input delay of zero
+at the registers' mean clock arrival, so the block pads its input paths and
+the neighbours need no minimum output delay of their own. ``rst_n`` carries
+a setup arc to ``clk`` in the model, but it is asynchronous, and the top
+must only bound its delay to one ``clk`` period.
 
 .. list-table::
    :header-rows: 1
@@ -84,13 +133,46 @@ the neighbour.
 Power
 -----
 
-The block's supply pins are M7 straps, 0.544 um wide, VDD and VSS
-alternating at a 10.8 um pitch along the block. The top's M8 straps land on
-them. We propose M8 straps across the block at a pitch of 21.6 um for each
-net, which puts a feed point on every M7 strap of that net every 21.6 um.
-The block's static drop limit of 3 % per rail is its own share, and the
-top's grid carries its own drop separately. The SRAMs draw 3 mW per
-256x128 bank, 2 mW per 256x64 bank and 1 mW for the luma buffer.
+The block's supply pins are its 94 M7 straps, 0.544 um wide, VDD and VSS
+alternating at a 10.8 um pitch along the block. M8 and M9 are left free for
+the top's grid. We assume M8 straps across the block at a pitch of 21.6 um
+for each net, which puts a feed point on every M7 strap of that net every
+21.6 um. ``signoff/dde_feed_points.toml`` lists these points, and the
+block's static IR drop was analysed with ideal sources there.
+
+The drops of the two levels add. The block's share of the drop is 3 % per
+rail from the feed points to the cells, and the routed block reaches
+0.96 % on VSS and 0.77 % on VDD (r13, an estimate, since the SRAM power
+is the stated figure). The top's grid must keep its own drop from the
+bumps to these feed points within what the SoC's budget leaves after the
+block's 3 %. The SRAMs draw 3 mW per 256x128 bank, 2 mW per 256x64 bank and 1 mW
+for the luma buffer, which are the figures behind the block's power.
+
+Keep-outs
+---------
+
+- The abstract obstructs M1 to M7 over the whole block, with an opening of
+  one track pitch around each signal pin, so the top reaches every pin on
+  its own layer from outside the block. Nothing of the top may route over
+  the block below M8.
+- No halo is needed outside the die: the block's own rows, taps and end
+  caps stay inside its core margin of 2.16 um.
+- The warp-grid pins on the north and south edges line up bit for bit, so
+  the neighbours' wires run straight in without crossing.
+
+What the top must check
+-----------------------
+
+- The skew between the ``clk`` and ``s_axi_aclk`` pins, within 20 ps at
+  every corner.
+- Its own IR drop to the feed points, which adds to the block's.
+- Antennas on its own wires into these pins. The ASAP7 technology has no
+  antenna rules in its LEF, so the abstract carries no gate or diffusion
+  areas, and the block's sign-off covers only the wires inside it.
+- Flat timing of the block's ports with the neighbours, since the models
+  were checked against the block alone. Flat timing at the top can read
+  hold inside the block a few picoseconds worse than the block alone, and
+  the block's hold slack at FF is +9.5 ps (r13).
 
 Descriptor seams
 ----------------

@@ -124,11 +124,44 @@ Own checks
        and warp-grid order, scan chains, routing layers
    * - bus report
      - ``make bus-report``
-     - each planned bus's stations and the worst slack of every stage
+     - each planned bus's stations, each within 10 um of its planned place,
+       and the worst slack of every stage
+   * - hand-off views
+     - ``make check-views``
+     - the LEF's pins against the routed DEF, the Liberty models' port arcs
+       against flat timing at SS and FF, within 2 % or 2 ps
 
 Each was seen to fail on its bad inputs in ``tests/cases/``, and
-``make checks-cases`` and ``make check-floorplan-cases`` repeat that. On the
-routed layout r05 all of them pass.
+``make checks-cases``, ``make check-floorplan-cases``,
+``make bus-report-cases`` and ``make check-views-cases`` repeat that. On the
+routed layout r11 all of them pass.
+
+Planted faults
+--------------
+
+The sign-off plants four faults of this design's own in a copy of the
+project, and each must fail a check that passes without it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - caught by
+   * - one more register stage on the cell-return path
+       (``tests/faults/cell_return_extra_stage.patch``)
+     - the bench, through the assertion on the path's planned 5 cycles.
+       One stage makes 6 cycles, still inside the bound, so the bound's
+       own assertion needs two.
+   * - a second register in the warp-grid feedthrough
+       (``tests/faults/warp_grid_extra_stage.patch``)
+     - the bench's compare of ``warp_grid_out``, one cycle after
+       ``warp_grid_in``
+   * - the filter broadcast lengthened to 16 and 17 cycles
+       (``tests/faults/filter_to_bank_delay.patch``)
+     - the bench, through the 16-cycle bound's assertion. The descriptors
+       stay correct, so that assertion is the only guard.
+   * - the descriptor station moved 50 um east in the routed DEF
+     - the bus report
 
 What the sign-off left estimated
 --------------------------------

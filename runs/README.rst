@@ -3,7 +3,8 @@ Runs
 
 One row for each run that decided something. Setup is at the slow corner
 (ASAP7 SS) and hold at the fast one (FF), with 5 % derates and 25 ps setup
-and 8 ps hold uncertainty. Before the clock tree the clocks are ideal, so
+and 8 ps hold uncertainty. From r09 on the layout figures are the flow's own
+final report, with its extraction, and the sign-off runs give their own. Before the clock tree the clocks are ideal, so
 hold is not judged there. Overflow and DRC counts need a routed design.
 
 .. list-table::
@@ -90,3 +91,49 @@ hold is not judged there. Overflow and DRC counts need a routed design.
      - 0 (flow's report too)
      - SLVT 14.5 %
      - :doc:`r08_rail_halo_trial`
+   * - r09
+     - routed, GDS: row halo, stations moved to plan, lockup latches,
+       delay cells for hold
+     - +18.4
+     - 0
+     - +8.6
+     - 0
+     - 0 (flow's report too)
+     - 52,860 cells, 2,450 hold buffers
+     - :doc:`r09_closure_layout`
+   * - r10
+     - routed, GDS: no hold repair at global route
+     - +20.0
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 52,255 cells, 1,845 hold buffers
+     - :doc:`r10_hold_at_global_route`
+   * - r11
+     - clean rebuild with ``make signoff``: stopped
+     - +20.0
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - bus report failed one station (11.9 um)
+     - :doc:`r11_first_clean_rebuild`
+   * - r12
+     - routed, GDS: stations on fixed legal sites
+     - +12.3
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 52,661 cells, 2,122 hold buffers
+     - :doc:`r12_fixed_stations`
+   * - r13
+     - clean rebuild, whole sign-off of r12: 27 passed, 2 failed
+     - +22.3
+     - 0
+     - +9.5
+     - 0
+     - 0 (stock markers only)
+     - die 505.5 x 103.7 um
+     - :doc:`r13_clean_signoff`
