@@ -454,7 +454,11 @@ clocks, with ``scan_en`` and ``test_mode`` high. In ``func`` the SoC holds
 ``scan_in`` low. ``test_mode`` holds every
 clock gate open. Every flop is a scan flop except the two reset synchronizer
 stages. There are 16 chains, stitched by location after global placement,
-and the ``s_axi_aclk`` domain has a chain of its own.
+and the ``s_axi_aclk`` domain has a chain of its own. Once the clock tree
+stands, each chain is put in the order of the tree leaves, and where it
+passes to a leaf whose clock would break hold on the shift path, a lockup
+latch on the launching leaf, open while that clock is low, passes the data
+on (672 latches in the layout of r13).
 
 Units
 -----
