@@ -358,11 +358,11 @@ must fail with a FAIL line:
 Results on the routed layout
 ----------------------------
 
-On the routed layout of the clean rebuild (r13, propagated clocks,
+On the routed layout of the release run (r15, propagated clocks,
 parasitics extracted from the routing) every bus has its planned stations,
 every station lies within 1.9 um of its planned place and spreads over at
-most 6.8 um, and every stage meets its cycle. ``runs/r13_bus_report.txt``
-holds the report.
+most 6.8 um, and every stage meets its cycle. ``runs/r15_bus_report.txt``
+holds the report; r13 and r14 gave the same.
 
 .. list-table::
    :header-rows: 1

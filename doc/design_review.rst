@@ -8,7 +8,8 @@ plan or the specification, or states why it did not, and names the test or
 run that covers it. Test names are bench runs (``+test=...`` of
 ``tb/dde_tb.sv``), unit tests under ``tests/unit/``, model tests in
 ``tests/test_model.py`` and sign-off checks. Runs are those of ``runs/``,
-and r11 is the whole sign-off of the clean rebuild.
+and r14 is the whole sign-off of the clean rebuild, repeated by the
+release run r15.
 
 .. list-table::
    :header-rows: 1
@@ -79,14 +80,14 @@ and r11 is the whole sign-off of the clean rebuild.
        below the SRAMs' 50 ps hold.
      - moderate
      - Size the offset at the fast corner.
-     - sign-off hold at the fast corner on every SRAM input, r11
+     - sign-off hold at the fast corner on every SRAM input, r14 and r15
    * - DR-10
      - Two clock trees built apart needed about 200 ps of hold padding on
        the crossing registers.
      - moderate
      - Build the ``s_axi_aclk`` tree to the ``clk`` tree's insertion at
        the crossing registers.
-     - sign-off hold at the fast corner on the crossing paths, r11
+     - sign-off hold at the fast corner on the crossing paths, r14 and r15
    * - DR-11
      - The 18-column apron is one column short on each side of a strip.
      - moderate
@@ -97,7 +98,7 @@ and r11 is the whole sign-off of the clean rebuild.
      - The IR-drop limit is shared with the top's grid.
      - moderate
      - None; 3 % is this block's share.
-     - sign-off ``ir`` check from the planned feed points, r11
+     - sign-off ``ir`` check from the planned feed points, r14 and r15
    * - DR-13
      - A flat region has a zero norm.
      - minor
@@ -107,14 +108,14 @@ and r11 is the whole sign-off of the clean rebuild.
      - Slices at a 44 um pitch with halos did not fit their band.
      - minor
      - Slices back to back at a 45.5 um pitch, halos on pin edges only.
-     - ``scripts/check_floorplan.py`` in CI and in r11
+     - ``scripts/check_floorplan.py`` in CI and in r14 and r15
    * - DR-15
      - 96 warp-grid flops in one row did not fit the centre, and the clock
        pin sat in the window.
      - minor
      - Three or four rows under the window; the clock pin beside it.
      - ``scripts/check_floorplan.py``; the bus report's warp-grid station
-       and slack on the routed layout, r11
+       and slack on the routed layout, r14 and r15
    * - R-1
      - After a lost line the next first-line marker belonged to strip 3,
        which passed as strip 2 with tags 238 columns low.
@@ -130,7 +131,7 @@ and r11 is the whole sign-off of the clean rebuild.
      - A 20 ps pin-to-pin skew allowance is added to the uncertainty
        between the clocks, and the integration notes make it a limit of
        the top.
-     - sign-off timing with ``constraints/func.sdc``, r11
+     - sign-off timing with ``constraints/func.sdc``, r14 and r15
    * - R-3
      - Strip origins were fixed for 256 columns although ``W`` is
        programmable.

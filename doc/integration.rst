@@ -142,7 +142,7 @@ block's static IR drop was analysed with ideal sources there.
 
 The drops of the two levels add. The block's share of the drop is 3 % per
 rail from the feed points to the cells, and the routed block reaches
-0.96 % on VSS and 0.77 % on VDD (r13, an estimate, since the SRAM power
+0.96 % on VSS and 0.77 % on VDD (r14, an estimate, since the SRAM power
 is the stated figure). The top's grid must keep its own drop from the
 bumps to these feed points within what the SoC's budget leaves after the
 block's 3 %. The SRAMs draw 3 mW per 256x128 bank, 2 mW per 256x64 bank and 1 mW
@@ -172,7 +172,7 @@ What the top must check
 - Flat timing of the block's ports with the neighbours, since the models
   were checked against the block alone. Flat timing at the top can read
   hold inside the block a few picoseconds worse than the block alone, and
-  the block's hold slack at FF is +9.5 ps (r13).
+  the block's hold slack at FF is +9.5 ps (r14).
 
 Descriptor seams
 ----------------

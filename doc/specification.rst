@@ -458,7 +458,7 @@ and the ``s_axi_aclk`` domain has a chain of its own. Once the clock tree
 stands, each chain is put in the order of the tree leaves, and where it
 passes to a leaf whose clock would break hold on the shift path, a lockup
 latch on the launching leaf, open while that clock is low, passes the data
-on (672 latches in the layout of r13).
+on (672 latches in the routed layout of r12, which r13 to r15 rebuilt).
 
 Units
 -----

@@ -134,7 +134,7 @@ Own checks
 Each was seen to fail on its bad inputs in ``tests/cases/``, and
 ``make checks-cases``, ``make check-floorplan-cases``,
 ``make bus-report-cases`` and ``make check-views-cases`` repeat that. On the
-routed layout r11 all of them pass.
+routed layout, in r14 and r15, all of them pass.
 
 Planted faults
 --------------

@@ -137,3 +137,21 @@ hold is not judged there. Overflow and DRC counts need a routed design.
      - 0 (stock markers only)
      - die 505.5 x 103.7 um
      - :doc:`r13_clean_signoff`
+   * - r14
+     - clean rebuild, whole sign-off recorded: SIGNOFF PASS
+     - +22.3
+     - 0
+     - +9.5
+     - 0
+     - 0 (stock markers only)
+     - die 505.5 x 103.7 um, 52,801 cells
+     - :doc:`r14_recorded_signoff`
+   * - r15
+     - clean rebuild, release run: SIGNOFF PASS, nothing open
+     - +22.3
+     - 0
+     - +9.5
+     - 0
+     - 0 (stock markers only)
+     - die 505.5 x 103.7 um, 52,801 cells
+     - :doc:`r15_release`

@@ -67,6 +67,6 @@ layout:
 The own checks passed on the final netlist and layout: the four-state reset
 check, scan shift through all 16 chains (16,527 flops, 256 bits each), the
 SLVT share (9.1 % of 52,801 cells), the floorplan check, the bus report
-(``r13_bus_report.txt``, every station within 1.9 um of its place) and the
+(the same report as ``r15_bus_report.txt``, every station within 1.9 um of its place) and the
 view check (LEF pins and shapes, and 1,788 model arcs at each corner, all
 within 0.6 ps of flat timing).
