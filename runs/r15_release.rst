@@ -74,6 +74,52 @@ also passed, with 58,658, 61,043 and 59,611 markers in rules that stock
 blocks break too. The draws may overlap, so together they still do not
 cover every window.
 
+Hold buffers of the released layout by class (``make hold-classes`` on the
+routed database of r15), against r05 and r10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - r05
+     - r10
+     - r15
+   * - scan shift
+     - 1,393
+     - 328
+     - 356, and 672 lockup latches
+   * - SRAM read data
+     - 100
+     - 71
+     - 39
+   * - SRAM inputs
+     - 9
+     - 17
+     - 3
+   * - clk and s_axi_aclk crossing
+     - 144
+     - 67
+     - 76
+   * - input ports
+     - 679
+     - 281
+     - 268 (``warp_grid_in`` 177, ``s_axi_wdata`` 46, ``pix_data`` 32,
+       others 13)
+   * - other functional
+     - 1,786
+     - 1,081
+     - 1,380
+   * - total
+     - 4,111
+     - 1,845
+     - 2,122
+
+The causes and fixes of each class are in ``r10_hold_at_global_route.rst``.
+From r10 to r12, whose change was the fixed bus stations, the
+register-to-register paths between gated clock branches took about 300
+more; that class follows from the derates on the unshared clock paths and
+was left as it is.
+
 Limits of what this run shows: paths through the SRAMs are estimates from
 typical-only views; the equivalence of the final netlist rests on random
 simulation for 345 of 51,739 compare points; the DRC deck ran on a sample
