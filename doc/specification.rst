@@ -433,12 +433,72 @@ given in :doc:`interface`. The core reset opens every clock gate, so that
 gated flops see it. ``s_axi_aresetn`` is synchronous to ``s_axi_aclk`` and
 reaches the whole slave in the cycle it is sampled.
 
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` tree follows the floorplan's regions, so that registers that
+talk to each other share most of their clock path and the 5 % derates act
+only on the short part below the split. Every register sees the same five
+levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - place
+   * - root
+     - one buffer
+     - at the ``clk`` pin, south edge
+   * - trunk
+     - three buffers (west, centre, east)
+     - on the core's mid-line, west and east at the middle of their five
+       taps, centre at the centre tap
+   * - tap
+     - eleven buffers, one per region (west, slices 0 to 7, centre, east)
+     - a slice's tap in the middle of its channel, the others at the middle
+       of their region
+   * - gate
+     - the region's clock gates, and one buffer for its ungated registers
+     - at the centroid of the registers below it
+   * - leaf
+     - one buffer for up to 24 registers within about 30 um
+     - at the centroid of its registers
+
+The west trunk drives the taps of the west region and slices 0 to 3, the
+east trunk those of slices 4 to 7 and the east region, and the centre trunk
+the centre tap alone. The trunk runs east-west on M6 over the macros, and
+its longest branch is about 180 um. A clock gate whose registers lie in
+several regions is cloned, one copy per region that holds at least 8 of
+them, and its stragglers join the nearest copy. The copies share the
+gate's enable and test enable. The ungated buffer stands at the gate level
+so that gated and ungated registers keep the same depth.
+
+Sizes are chosen per level from the load: the strongest buffer for root and
+trunk, the tap by the number of gates it drives, the gate (an ICG of a
+larger drive, or a buffer) by its leaves, and the leaf by its registers.
+The tap sizes then even out the regions' mean arrival, since the centre tap
+and the outer taps hang on trunk branches of very different length. We
+plan an insertion delay of about 200 ps at SS (the limit we hold ourselves
+to is 250 ps) against 335 ps for the tree of release 1.0, and a skew of no
+more than about 40 ps at any corner. Registers on port paths must stay
+within 5 % of the period (42 ps) of the mean arrival, as the sign-off's
+clock check asks.
+
+Two registers in one slice therefore part below their tap, and two in
+neighbouring regions below their trunk buffer. Paths between the west and
+the east half part at the root.
+
 The SRAM clock pins lead the registers' mean clock arrival by 60 to 80 ps
 at the fast corner and by at most 110 ps at the slow one, so that hold at
 their inputs is met by skew. The upper bound keeps hold at the registers an
 SRAM feeds, because its typical view gives the same clock-to-output at every
-corner. The ``s_axi_aclk`` tree is delayed at its root to the ``clk`` tree's
-insertion, so the pair needs no hold padding.
+corner. Each SRAM hangs on the root or a trunk net, whichever first gives a
+lead in that window, through a short string of buffers of its own.
+
+The ``s_axi_aclk`` tree is built the same way below its own pin on the west
+edge, with one tap for the AXI slave. Its root is then delayed by buffers to
+the ``clk`` tree's mean insertion, so the pair needs no hold padding.
 
 A core reset alone empties the pipeline, ends a descriptor in transfer,
 drops ``pix_ready`` and ``desc_valid``, clears the core counters and waits
@@ -454,11 +514,18 @@ clocks, with ``scan_en`` and ``test_mode`` high. In ``func`` the SoC holds
 ``scan_in`` low. ``test_mode`` holds every
 clock gate open. Every flop is a scan flop except the two reset synchronizer
 stages. There are 16 chains, stitched by location after global placement,
-and the ``s_axi_aclk`` domain has a chain of its own. Once the clock tree
-stands, each chain is put in the order of the tree leaves, and where it
-passes to a leaf whose clock would break hold on the shift path, a lockup
-latch on the launching leaf, open while that clock is low, passes the data
-on (672 latches in the routed layout of r12, which r13 to r15 rebuilt).
+and the ``s_axi_aclk`` domain has a chain of its own.
+
+Once the clock tree stands, each chain keeps its flops and its two passes (east
+along the lower half of its band, west along the upper half), and each pass
+is put in tree order: region by region in the direction of the pass, the
+clock gates of a region in the order the pass meets them, and the leaves of
+a gate one after the other. Consecutive leaves are then siblings under one
+gate, and a shift path parts higher in the tree only at a change of gate or
+region. Where such a join still breaks hold in ``shift`` by more than a
+few hold buffers would mend, a lockup latch on the launching leaf, open
+while that clock is low, passes the data on. Release 1.0 ordered
+the leaves by location alone and needed 672 latches.
 
 Units
 -----
