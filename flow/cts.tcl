@@ -24,36 +24,76 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
+proc late_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "clock: no rising arrival at $pin at the $corner corner"
+  }
+  return $late
+}
+
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
 # CLOCK TREES
-clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -max_skew $::env(CTS_MAX_SKEW)
+source flow/clock_tree.tcl
 set ::clock_tree_built 1
 
 # SCAN CHAIN ORDER
 # The chains were stitched by location before the tree. Each keeps its
-# flops and ports, and is now put in order of the tree leaves that clock
-# its flops: the leaves follow one another as the chain passed them, and
-# the flops of a leaf keep their order. Most shift paths then join two
-# flops on one leaf, where skew is small, and need no hold buffers.
+# flops, its ports and its two passes (east along the lower half of its
+# band, west along the upper half). Within a pass the flops are put in tree
+# order: by region tap, then by gate, then by leaf, each in the order in
+# which the pass first meets it. Consecutive leaves are then siblings under
+# one gate wherever the pass allows.
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc clock_input {inst} {
+  set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+  return [[$inst findITerm $pin] getNet]
+}
+
 set chains [scan_chains]
 set chain 0
 foreach order $chains {
   set head [[[lindex $order 0] findITerm SI] getNet]
-  set leaves [dict create]
-  set index 0
-  foreach inst $order {
-    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [list $index $inst]
-    incr index
-  }
-  set groups {}
-  dict for {leaf members} $leaves {
-    set sum 0
-    foreach member $members {
-      incr sum [lindex $member 0]
+  set half [expr {[llength $order] / 2}]
+  set new_order {}
+  foreach pass [list [lrange $order 0 [expr {$half - 1}]] [lrange $order $half end]] {
+    set first [dict create]
+    set keyed {}
+    set index 0
+    foreach inst $pass {
+      set leaf [clock_driver [[$inst findITerm CLK] getNet]]
+      set gate [clock_driver [clock_input $leaf]]
+      set tap [clock_driver [clock_input $gate]]
+      set key {}
+      foreach level [list $tap $gate $leaf] {
+        if {![dict exists $first $level]} {
+          dict set first $level $index
+        }
+        lappend key [dict get $first $level]
+      }
+      lappend keyed [concat $key $index [list $inst]]
+      incr index
     }
-    lappend groups [list [expr {double($sum) / [llength $members]}] [lmap member $members { lindex $member 1 }]]
+    foreach level {3 2 1 0} {
+      set keyed [lsort -integer -index $level $keyed]
+    }
+    lappend new_order {*}[lmap item $keyed { lindex $item end }]
   }
-  set new_order [concat {*}[lmap group [lsort -real -index 0 $groups] { lindex $group 1 }]]
 
   set previous $head
   foreach inst $new_order {
@@ -90,15 +130,15 @@ foreach net [$block getNets] {
 }
 
 set lengths [lmap order [scan_chains] { llength $order }]
-puts "scan: chains put in leaf order, [join $lengths {, }] flops, $removed cells removed"
+puts "scan: chains put in tree order, [join $lengths {, }] flops, $removed cells removed"
 
 estimate_parasitics -placement
 
 # LOCKUP LATCHES
-# Where a chain passes to another leaf and the shift path has less hold
-# slack than the repair margin, the skew between the leaves is the cause. A
-# latch on the launching leaf, open while that clock is low, passes the
-# data half a cycle late, so hold no longer depends on the skew.
+# Where a chain passes to another leaf and the shift path misses hold by
+# more than a few hold buffers would mend, the skew between the leaves is
+# the cause. A latch on the launching leaf, open while that clock is low,
+# passes the data half a cycle late, so hold no longer depends on the skew.
 set lockup_master [[ord::get_db] findMaster $::env(SCAN_LOCKUP_CELL)]
 set lockups 0
 set joins 0
@@ -112,7 +152,7 @@ foreach order [scan_chains] {
     if {$launch_clock eq [[$inst findITerm CLK] getNet]} continue
     incr joins
     set slack [get_property [get_pins [$inst getName]/SI] slack_min]
-    if {$slack >= $::env(HOLD_SLACK_MARGIN)} continue
+    if {$slack >= $::env(SCAN_LOCKUP_SLACK)} continue
     set scan_input [$inst findITerm SI]
     set chain_net [$scan_input getNet]
     set latch [odb::dbInst_create $block $lockup_master scan_lockup_$lockups]
@@ -131,32 +171,17 @@ puts "scan: $lockups lockup latches at $joins joins between clock leaves"
 detailed_placement
 estimate_parasitics -placement
 
-proc late_arrival {pin corner} {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-  if {![regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
-    error "clock: no rising arrival at $pin at the $corner corner"
-  }
-  return $late
-}
-
-proc pin_location {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    lassign [[$iterm getInst] getLocation] x y
-  }
-  return [list $x $y]
-}
-
 # SRAM CLOCK OFFSET
-# Each SRAM hangs on an early net of the clk tree, ahead of every clock
-# gate, so that hold into it is met by skew. A string of buffers of its own
+# Each SRAM hangs on the root or a trunk net of the clk tree, so that hold
+# into it is met by skew. A string of buffers of its own
 # runs from the nearest pin of that net to the SRAM, the first beside that
 # pin, so that the tree net grows by no more than a stub. The offset is
 # sized at the fast corner, where hold into the SRAM is tightest, and
 # bounded at the slow one, where the SRAM's typical clock-to-output must
 # still cover hold at the registers it feeds. The nearest nets that arrive
-# early enough are tried in turn, and the first whose offsets land in the
-# window is kept.
+# early enough are tried in turn, each with one to three more buffers than
+# its distance asks, and the first whose offsets land in the window is
+# kept.
 proc nearest_pin {net x y} {
   set best {}
   foreach iterm [$net getITerms] {
@@ -178,7 +203,7 @@ proc hang_sram {pin candidate index} {
   set load $name
   set buffers {}
   for {set stage $stages} {$stage >= 0} {incr stage -1} {
-    set share [expr {double($stage) / $stages}]
+    set share [expr {$stages ? double($stage) / $stages : 0.0}]
     set buffer_x [expr {round($x + $share * ($pin_x - $x))}]
     set buffer_y [expr {round($y + $share * ($pin_y - $y))}]
     set buffer [insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins [list $load] \
@@ -192,28 +217,10 @@ proc hang_sram {pin candidate index} {
     [expr {$::register_mean_slow - [late_arrival $name slow]}]]
 }
 
-# Tree nets whose way back to the clk port passes buffers alone.
-set clock_port [$block findBTerm clk]
-set tree_buffers [concat $::env(CTS_BUFFERS) $::env(CTS_ROOT_BUFFER)]
+# The root and trunk nets of the clk tree.
 set tree_nets {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $tree_buffers} continue
-  set net [[$inst findITerm A] getNet]
-  while {$net ne "NULL" && [$net getBTerms] eq ""} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL" || [[$driver getMaster] getName] ni $tree_buffers} {
-      set net NULL
-      break
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  if {$net eq "NULL" || [lindex [$net getBTerms] 0] ne $clock_port} continue
-  lappend tree_nets [[$inst findITerm Y] getNet]
+foreach name {clock_root clock_trunk_west clock_trunk_centre clock_trunk_east} {
+  lappend tree_nets [[[$block findInst $name] findITerm Y] getNet]
 }
 set register_mean [mean_clock_arrival clk fast]
 set register_mean_slow [mean_clock_arrival clk slow]
@@ -231,18 +238,15 @@ foreach pin $srams {
   }
   set candidates {}
   foreach candidate [lsort -integer -index 0 $nearest] {
-    set stages [expr {max(1, int(ceil([lindex $candidate 0] / $stage_length)))}]
-    set lead [expr {$register_mean - [late_arrival [lindex $candidate 3] fast] - ($stages + 1) * $stage_delay}]
-    if {$lead < $offset - $stage_delay || $lead > $offset_high} continue
-    lappend candidates [concat $candidate $stages]
-    if {[llength $candidates] == 12} break
-  }
-  if {![llength $candidates]} {
-    error "clock: no clk tree net arrives early enough for [[$pin getInst] getName]"
+    set least [expr {max(0, int(ceil([lindex $candidate 0] / $stage_length)) - 1)}]
+    for {set stages $least} {$stages <= $least + $::env(SRAM_CLOCK_EXTRA_STAGES)} {incr stages} {
+      lappend candidates [concat $candidate $stages]
+    }
   }
   set tried {}
   foreach candidate $candidates {
     lassign [hang_sram $pin $candidate $index] buffers lead lead_slow
+    puts "clock: [[$pin getInst] getName] on [lindex $candidate 3], [expr {[lindex $candidate 5] + 1}] buffers: [format %.1f $lead] ps (fast), [format %.1f $lead_slow] ps (slow)"
     if {$lead >= $offset && $lead <= $offset_high && $lead_slow <= $slow_limit} {
       set tried {}
       break
@@ -346,7 +350,16 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} >> $timing_report
 report_checks -path_delay min -group_path_count 10 >> $timing_report
 report_design_area >> $timing_report
-report_cts -out_file $::env(REPORTS_DIR)/4_cts.rpt
+set tree_report [open $::env(REPORTS_DIR)/4_cts.rpt w]
+set cells [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^(clock_[a-z]+|axi_clock_delay|sram_clock_buffer)} [$inst getName] -> level]} continue
+  dict incr cells "$level [[$inst getMaster] getName]"
+}
+foreach key [lsort [dict keys $cells]] {
+  puts $tree_report "$key [dict get $cells $key]"
+}
+close $tree_report
 
 # OUTPUTS
 write_db $::env(RESULTS_DIR)/4_cts.odb
