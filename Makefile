@@ -67,7 +67,7 @@ $(RESULTS_DIR)/3_place.def $(RESULTS_DIR)/3_place.v: $(PLACE_DB) ;
 # CLOCK TREE
 cts: $(CTS_DB)
 
-$(CTS_DB): $(PLACE_DB) flow/cts.tcl flow/clock_tree.tcl flow/corners.tcl flow/tree_constraints.tcl flow/scan_chains.tcl
+$(CTS_DB): $(PLACE_DB) flow/cts.tcl flow/clock_gates.tcl flow/corners.tcl flow/tree_constraints.tcl flow/scan_chains.tcl
 	$(call run_layout,flow/cts.tcl,4_cts)
 
 # ROUTING

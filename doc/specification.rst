@@ -436,69 +436,49 @@ reaches the whole slave in the cycle it is sampled.
 Clock tree
 ~~~~~~~~~~
 
-The ``clk`` tree follows the floorplan's regions, so that registers that
-talk to each other share most of their clock path and the 5 % derates act
-only on the short part below the split. Every register sees the same five
-levels:
+Hold padding in release 1.0 came mostly from the 5 % derates acting on
+clock paths that two registers do not share. Its gates sat where placement
+left them, and a gate's registers could lie 250 um apart (a lane entry),
+so the branches of two gates parted near the root. The tree of release 1.1
+keeps every gated branch inside one floorplan region:
 
-.. list-table::
-   :header-rows: 1
+- A clock gate whose registers lie in several regions (west, slices 0 to
+  7, centre, east, as in :doc:`bus_plan`) is copied, one copy for each
+  region, with the same enable and test enable. The copies are proved as
+  enables by the equivalence check, like the gates themselves.
+- Every gate and copy is placed at the centroid of its registers. The gates
+  of bus stations stay in the stations' bands.
+- The tree builder then builds ``clk`` from the pin to the gates and the
+  ungated registers and below each gate to its registers, with a 30 ps skew
+  target. It clusters the sinks by place, so registers of one region share
+  the tree down to its lower levels.
+- The tree's buffers are SLVT (``BUFx24`` at the root, ``BUFx12f`` below).
+  That takes about a sixth off the insertion delay, and with it off what
+  the derates cost on unshared paths. They are counted against the SLVT
+  share with the repair cells.
 
-   * - level
-     - cells
-     - place
-   * - root
-     - one buffer
-     - at the ``clk`` pin, south edge
-   * - trunk
-     - three buffers (west, centre, east)
-     - on the core's mid-line, west and east at the middle of their five
-       taps, centre at the centre tap
-   * - tap
-     - eleven buffers, one per region (west, slices 0 to 7, centre, east)
-     - a slice's tap in the middle of its channel, the others at the middle
-       of their region
-   * - gate
-     - the region's clock gates, and one buffer for its ungated registers
-     - at the centroid of the registers below it
-   * - leaf
-     - one buffer for up to 24 registers within about 30 um
-     - at the centroid of its registers
+We first built the tree as a design of our own: root, three trunk buffers,
+a tap per region, gate copies for every few leaves and leaves of up to 24
+registers (run r16). It came out slower than the builder's tree (351 ps at
+SS) with a spread of 235 ps between registers. Its trunk nets carry long
+wires and many loads, and the gate level added several hundred gate copies,
+each with the input load of a large buffer. Its SRAM branches could not
+reach the lead window below, so it was dropped.
 
-The west trunk drives the taps of the west region and slices 0 to 3, the
-east trunk those of slices 4 to 7 and the east region, and the centre trunk
-the centre tap alone. The trunk runs east-west on M6 over the macros, and
-its longest branch is about 180 um. A clock gate whose registers lie in
-several regions is cloned, one copy per region that holds at least 8 of
-them, and its stragglers join the nearest copy. The copies share the
-gate's enable and test enable. The ungated buffer stands at the gate level
-so that gated and ungated registers keep the same depth.
-
-Sizes are chosen per level from the load: the strongest buffer for root and
-trunk, the tap by the number of gates it drives, the gate (an ICG of a
-larger drive, or a buffer) by its leaves, and the leaf by its registers.
-The tap sizes then even out the regions' mean arrival, since the centre tap
-and the outer taps hang on trunk branches of very different length. We
-plan an insertion delay of about 200 ps at SS (the limit we hold ourselves
-to is 250 ps) against 335 ps for the tree of release 1.0, and a skew of no
-more than about 40 ps at any corner. Registers on port paths must stay
-within 5 % of the period (42 ps) of the mean arrival, as the sign-off's
-clock check asks.
-
-Two registers in one slice therefore part below their tap, and two in
-neighbouring regions below their trunk buffer. Paths between the west and
-the east half part at the root.
+The insertion delay is 287 ps at SS and 196 ps at FF (mean arrival at the
+registers), against 341 ps and 211 ps in release 1.0. We aimed at 250 ps.
+Eight or nine cells stand between the pin and a register, about 25 ps each
+at SS, and the root net alone adds about 20 ps of wire.
 
 The SRAM clock pins lead the registers' mean clock arrival by 60 to 80 ps
 at the fast corner and by at most 110 ps at the slow one, so that hold at
 their inputs is met by skew. The upper bound keeps hold at the registers an
-SRAM feeds, because its typical view gives the same clock-to-output at every
-corner. Each SRAM hangs on the root or a trunk net, whichever first gives a
-lead in that window, through a short string of buffers of its own.
-
-The ``s_axi_aclk`` tree is built the same way below its own pin on the west
-edge, with one tap for the AXI slave. Its root is then delayed by buffers to
-the ``clk`` tree's mean insertion, so the pair needs no hold padding.
+SRAM feeds, because its typical view gives the same clock-to-output (218 ps)
+at every corner. Each SRAM hangs on an early net of the tree through a short
+string of buffers of its own, and where no net gives a lead in that window
+the nearest one is taken. The ``s_axi_aclk`` tree is delayed at its root to
+the ``clk`` tree's mean insertion at the fast corner, so the pair needs no
+hold padding beyond the pin skew allowance.
 
 A core reset alone empties the pipeline, ends a descriptor in transfer,
 drops ``pix_ready`` and ``desc_valid``, clears the core counters and waits
@@ -516,16 +496,17 @@ clock gate open. Every flop is a scan flop except the two reset synchronizer
 stages. There are 16 chains, stitched by location after global placement,
 and the ``s_axi_aclk`` domain has a chain of its own.
 
-Once the clock tree stands, each chain keeps its flops and its two passes (east
-along the lower half of its band, west along the upper half), and each pass
-is put in tree order: region by region in the direction of the pass, the
-clock gates of a region in the order the pass meets them, and the leaves of
-a gate one after the other. Consecutive leaves are then siblings under one
-gate, and a shift path parts higher in the tree only at a change of gate or
-region. Where such a join still breaks hold in ``shift`` by more than a
-few hold buffers would mend, a lockup latch on the launching leaf, open
-while that clock is low, passes the data on. Release 1.0 ordered
-the leaves by location alone and needed 672 latches.
+Once the clock tree stands, the chains are stitched again along a
+depth-first walk of each clock's tree. At every tree cell the walk takes the
+branches from the latest clock arrival at the fast corner to the earliest,
+and the flops of a leaf from nearest to nearest. The ``clk`` walk is cut
+into 15 chains of equal length, and the ``s_axi_aclk`` walk is the last
+chain. Consecutive flops then share their leaf or hang on sibling leaves,
+and a join between branches mostly captures no later than it launches, so
+shift hold needs little padding. Where a join still misses hold in
+``shift`` by more than 15 ps, a lockup latch on the launching leaf, open
+while that clock is low, passes the data on. Release 1.0 kept the chains in
+bands by location and needed 672 latches.
 
 Units
 -----

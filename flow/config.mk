@@ -92,38 +92,22 @@ export SLVT_CELLS = *_ASAP7_75t_SL
 export SLVT_MAX_SHARE = 32
 
 # CLOCK TREE
-# Root, trunk and taps are the strongest buffers. Gates and leaves are
-# sized by their load: a limit on leaves or registers, then the cell.
 export CTS_WIRE_LAYER = M5
 export CTS_CLOCK_LAYERS = M5-M6
-export CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_L
-export CLOCK_TRUNK_BUFFER = BUFx24_ASAP7_75t_L
-export CLOCK_TAP_BUFFER = BUFx12_ASAP7_75t_L
-export CLOCK_TAP_SIZES = BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
-                         BUFx4f_ASAP7_75t_L
-export CLOCK_GATE_SIZES = 1 ICGx1_ASAP7_75t_L 2 ICGx2_ASAP7_75t_L 1000 ICGx3_ASAP7_75t_L
-export CLOCK_FREE_SIZES = 2 BUFx4f_ASAP7_75t_L 4 BUFx6f_ASAP7_75t_L 1000 BUFx8_ASAP7_75t_L
-export CLOCK_LEAF_SIZES = 8 BUFx4f_ASAP7_75t_L 16 BUFx6f_ASAP7_75t_L 1000 BUFx12f_ASAP7_75t_L
-export CLOCK_LEAF_FANOUT = 32
-export CLOCK_GATE_FANOUT = 4
-export CLOCK_GATE_SPAN = 40
-export CLOCK_TAP_FANOUT = 12
-export CLOCK_TAP_SPAN = 60
-export CLOCK_LEAF_SPAN = 36
-export CLOCK_BALANCE_SAMPLES = 12
-export CTS_BALANCE_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
+export CTS_BUFFERS = BUFx12f_ASAP7_75t_SL
+export CTS_MAX_SKEW = 30
+export CTS_BALANCE_BUFFER = BUFx12f_ASAP7_75t_SL
 export CTS_BALANCE_STEP = 10
 # The SRAMs lead the registers by 60 to 80 ps at the fast corner, for their
-# 50 ps hold, and by at most 150 ps at the slow one, where their typical
-# clock-to-output (218 ps, 196 ps with the early derate) must still cover
-# hold at the registers they feed.
-export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+# 50 ps hold, and by at most 110 ps at the slow one, where their typical
+# clock-to-output must still cover hold at the registers they feed.
+export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
 export SRAM_CLOCK_OFFSET = 60
 export SRAM_CLOCK_OFFSET_RANGE = 20
-export SRAM_CLOCK_OFFSET_SLOW_MAX = 150
+export SRAM_CLOCK_OFFSET_SLOW_MAX = 110
 export SRAM_CLOCK_STAGE_LENGTH = 60
 export SRAM_CLOCK_STAGE_DELAY = 15
-export SRAM_CLOCK_EXTRA_STAGES = 2
 export HOLD_SLACK_MARGIN = 10
 # The delay cells stay out of synthesis and setup repair with the other
 # small cells, and serve hold repair alone.

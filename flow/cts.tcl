@@ -24,6 +24,18 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
+source flow/clock_gates.tcl
+
+# CLOCK TREES
+# The tree cells are SLVT, which the repair steps below may not use
+# otherwise. They take a sixth off the insertion delay, and with it a sixth
+# of what the 5 % derates cost hold on unshared clock paths.
+unset_dont_use [concat $::env(CTS_BUFFERS) $::env(CTS_ROOT_BUFFER) $::env(CTS_BALANCE_BUFFER) \
+  $::env(SRAM_CLOCK_BUFFER)]
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -max_skew $::env(CTS_MAX_SKEW)
+set ::clock_tree_built 1
+
 proc late_arrival {pin corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
   if {![regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
@@ -32,71 +44,85 @@ proc late_arrival {pin corner} {
   return $late
 }
 
-proc pin_location {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    lassign [[$iterm getInst] getLocation] x y
-  }
-  return [list $x $y]
+# SCAN CHAINS IN TREE ORDER
+# The chains are stitched again once the tree stands, along a depth-first
+# walk of each clock's tree. The walk takes the branches of a tree cell from
+# the latest clock arrival at the fast corner to the earliest, and the flops
+# of a leaf from nearest to nearest. Consecutive flops then share their leaf
+# or hang on sibling leaves, and a join between branches mostly captures no
+# later than it launches, so that shift hold needs little padding. The clk
+# walk is cut into the first chains in equal parts, and the s_axi_aclk walk
+# is the last chain.
+proc clock_output {inst} {
+  return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
 }
 
-# CLOCK TREES
-source flow/clock_tree.tcl
-set ::clock_tree_built 1
-
-# SCAN CHAIN ORDER
-# The chains were stitched by location before the tree. Each keeps its
-# flops, its ports and its two passes (east along the lower half of its
-# band, west along the upper half). Within a pass the flops are put in tree
-# order: by region tap, then by gate, then by leaf, each in the order in
-# which the pass first meets it. Consecutive leaves are then siblings under
-# one gate wherever the pass allows.
-proc clock_driver {net} {
+proc tree_walk {net} {
+  set flops {}
+  set branches {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      lappend flops $inst
+    } elseif {[string match ICG* $master] || [string match BUF* $master]} {
+      set output [clock_output $inst]
+      lappend branches [list [late_arrival [$inst getName]/[[$output getMTerm] getName] fast] [$output getNet]]
     }
   }
-  return NULL
-}
-
-proc clock_input {inst} {
-  set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
-  return [[$inst findITerm $pin] getNet]
-}
-
-set chains [scan_chains]
-set chain 0
-foreach order $chains {
-  set head [[[lindex $order 0] findITerm SI] getNet]
-  set half [expr {[llength $order] / 2}]
-  set new_order {}
-  foreach pass [list [lrange $order 0 [expr {$half - 1}]] [lrange $order $half end]] {
-    set first [dict create]
-    set keyed {}
+  set order {}
+  while {[llength $flops]} {
+    set best 0
+    set best_distance -1
     set index 0
-    foreach inst $pass {
-      set leaf [clock_driver [[$inst findITerm CLK] getNet]]
-      set gate [clock_driver [clock_input $leaf]]
-      set tap [clock_driver [clock_input $gate]]
-      set key {}
-      foreach level [list $tap $gate $leaf] {
-        if {![dict exists $first $level]} {
-          dict set first $level $index
-        }
-        lappend key [dict get $first $level]
+    foreach flop $flops {
+      lassign [$flop getLocation] x y
+      set distance [expr {abs($x - [lindex $::walk_at 0]) + abs($y - [lindex $::walk_at 1])}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
       }
-      lappend keyed [concat $key $index [list $inst]]
       incr index
     }
-    foreach level {3 2 1 0} {
-      set keyed [lsort -integer -index $level $keyed]
-    }
-    lappend new_order {*}[lmap item $keyed { lindex $item end }]
+    set flop [lindex $flops $best]
+    set flops [lreplace $flops $best $best]
+    lappend order $flop
+    set ::walk_at [$flop getLocation]
   }
+  foreach branch [lsort -real -decreasing -index 0 $branches] {
+    lappend order {*}[tree_walk [lindex $branch 1]]
+  }
+  return $order
+}
 
-  set previous $head
-  foreach inst $new_order {
+estimate_parasitics -placement
+set old_chains [scan_chains]
+set heads [lmap order $old_chains { [[lindex $order 0] findITerm SI] getNet }]
+set walks {}
+foreach clock {clk s_axi_aclk} {
+  set ::walk_at [[$block findBTerm $clock] getBBox]
+  set ::walk_at [list [$::walk_at xMin] [$::walk_at yMin]]
+  lappend walks [tree_walk [[$block findBTerm $clock] getNet]]
+}
+lassign $walks core_walk axi_walk
+set core_chains [expr {$::env(SCAN_CHAINS) - 1}]
+set flop_count [expr {[llength $core_walk] + [llength $axi_walk]}]
+if {$flop_count != [llength [concat {*}$old_chains]]} {
+  error "scan: the tree walks reach $flop_count of [llength [concat {*}$old_chains]] scan flops"
+}
+set new_chains {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set first [expr {$chain * [llength $core_walk] / $core_chains}]
+  set last [expr {($chain + 1) * [llength $core_walk] / $core_chains - 1}]
+  lappend new_chains [lrange $core_walk $first $last]
+}
+lappend new_chains $axi_walk
+
+set chain 0
+foreach order $new_chains {
+  set previous [lindex $heads $chain]
+  foreach inst $order {
     set scan_input [$inst findITerm SI]
     $scan_input disconnect
     $scan_input connect $previous
@@ -130,7 +156,7 @@ foreach net [$block getNets] {
 }
 
 set lengths [lmap order [scan_chains] { llength $order }]
-puts "scan: chains put in tree order, [join $lengths {, }] flops, $removed cells removed"
+puts "scan: chains stitched in tree order, [join $lengths {, }] flops, $removed cells removed"
 
 estimate_parasitics -placement
 
@@ -171,17 +197,24 @@ puts "scan: $lockups lockup latches at $joins joins between clock leaves"
 detailed_placement
 estimate_parasitics -placement
 
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
 # SRAM CLOCK OFFSET
-# Each SRAM hangs on the root or a trunk net of the clk tree, so that hold
-# into it is met by skew. A string of buffers of its own
+# Each SRAM hangs on an early net of the clk tree, ahead of every clock
+# gate, so that hold into it is met by skew. A string of buffers of its own
 # runs from the nearest pin of that net to the SRAM, the first beside that
 # pin, so that the tree net grows by no more than a stub. The offset is
 # sized at the fast corner, where hold into the SRAM is tightest, and
 # bounded at the slow one, where the SRAM's typical clock-to-output must
 # still cover hold at the registers it feeds. The nearest nets that arrive
-# early enough are tried in turn, each with one to three more buffers than
-# its distance asks, and the first whose offsets land in the window is
-# kept.
+# early enough are tried in turn, and the first whose offsets land in the
+# window is kept.
 proc nearest_pin {net x y} {
   set best {}
   foreach iterm [$net getITerms] {
@@ -203,7 +236,7 @@ proc hang_sram {pin candidate index} {
   set load $name
   set buffers {}
   for {set stage $stages} {$stage >= 0} {incr stage -1} {
-    set share [expr {$stages ? double($stage) / $stages : 0.0}]
+    set share [expr {double($stage) / $stages}]
     set buffer_x [expr {round($x + $share * ($pin_x - $x))}]
     set buffer_y [expr {round($y + $share * ($pin_y - $y))}]
     set buffer [insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins [list $load] \
@@ -217,10 +250,28 @@ proc hang_sram {pin candidate index} {
     [expr {$::register_mean_slow - [late_arrival $name slow]}]]
 }
 
-# The root and trunk nets of the clk tree.
+# Tree nets whose way back to the clk port passes buffers alone.
+set clock_port [$block findBTerm clk]
+set tree_buffers [concat $::env(CTS_BUFFERS) $::env(CTS_ROOT_BUFFER)]
 set tree_nets {}
-foreach name {clock_root clock_trunk_west clock_trunk_centre clock_trunk_east} {
-  lappend tree_nets [[[$block findInst $name] findITerm Y] getNet]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $tree_buffers} continue
+  set net [[$inst findITerm A] getNet]
+  while {$net ne "NULL" && [$net getBTerms] eq ""} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || [[$driver getMaster] getName] ni $tree_buffers} {
+      set net NULL
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$net eq "NULL" || [lindex [$net getBTerms] 0] ne $clock_port} continue
+  lappend tree_nets [[$inst findITerm Y] getNet]
 }
 set register_mean [mean_clock_arrival clk fast]
 set register_mean_slow [mean_clock_arrival clk slow]
@@ -238,15 +289,18 @@ foreach pin $srams {
   }
   set candidates {}
   foreach candidate [lsort -integer -index 0 $nearest] {
-    set least [expr {max(0, int(ceil([lindex $candidate 0] / $stage_length)) - 1)}]
-    for {set stages $least} {$stages <= $least + $::env(SRAM_CLOCK_EXTRA_STAGES)} {incr stages} {
-      lappend candidates [concat $candidate $stages]
-    }
+    set stages [expr {max(1, int(ceil([lindex $candidate 0] / $stage_length)))}]
+    set lead [expr {$register_mean - [late_arrival [lindex $candidate 3] fast] - ($stages + 1) * $stage_delay}]
+    if {$lead < $offset - $stage_delay || $lead > $offset_high} continue
+    lappend candidates [concat $candidate $stages]
+    if {[llength $candidates] == 12} break
+  }
+  if {![llength $candidates]} {
+    error "clock: no clk tree net arrives early enough for [[$pin getInst] getName]"
   }
   set tried {}
   foreach candidate $candidates {
     lassign [hang_sram $pin $candidate $index] buffers lead lead_slow
-    puts "clock: [[$pin getInst] getName] on [lindex $candidate 3], [expr {[lindex $candidate 5] + 1}] buffers: [format %.1f $lead] ps (fast), [format %.1f $lead_slow] ps (slow)"
     if {$lead >= $offset && $lead <= $offset_high && $lead_slow <= $slow_limit} {
       set tried {}
       break
@@ -350,16 +404,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} >> $timing_report
 report_checks -path_delay min -group_path_count 10 >> $timing_report
 report_design_area >> $timing_report
-set tree_report [open $::env(REPORTS_DIR)/4_cts.rpt w]
-set cells [dict create]
-foreach inst [$block getInsts] {
-  if {![regexp {^(clock_[a-z]+|axi_clock_delay|sram_clock_buffer)} [$inst getName] -> level]} continue
-  dict incr cells "$level [[$inst getMaster] getName]"
-}
-foreach key [lsort [dict keys $cells]] {
-  puts $tree_report "$key [dict get $cells $key]"
-}
-close $tree_report
+report_cts -out_file $::env(REPORTS_DIR)/4_cts.rpt
 
 # OUTPUTS
 write_db $::env(RESULTS_DIR)/4_cts.odb
