@@ -163,12 +163,17 @@ include tests/bus.mk
 include flow/views.mk
 
 # PICTURE
-# The placed layout without its supply wiring, for the README.
-picture: $(CHECK_DEF)
-	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(CHECK_DEF) > $(BUILD_DIR)/picture.def
-	PICTURE_DEF=$(abspath $(BUILD_DIR)/picture.def) PICTURE_PNG=$(abspath $(BUILD_DIR)/picture.png) QT_QPA_PLATFORM=offscreen \
-		openroad -no_splash -exit flow/picture.tcl > $(LOGS_DIR)/picture.log 2>&1
-	convert $(BUILD_DIR)/picture.png -resize 1400x -colors 64 PNG8:doc/layout.png
+# The routed layout for the README: SRAMs, bus stations and the clock trunk
+# over dimmed wiring. PICTURE_CLOCK may name other clock buffers (globs).
+PICTURE_DESIGN ?= $(FINAL_DEF)
+PICTURE_OUT ?= doc/layout.png
+picture: $(PICTURE_DESIGN) flow/picture.tcl $(BUS_PLAN)
+	mkdir -p $(LOGS_DIR)
+	PICTURE_DESIGN=$(abspath $(PICTURE_DESIGN)) PICTURE_PNG=$(abspath $(BUILD_DIR)/picture.png) \
+	PICTURE_CLOCK='$(PICTURE_CLOCK)' QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -no_init -no_settings -gui -exit flow/picture.tcl > $(LOGS_DIR)/picture.log 2>&1 \
+		|| (tail -5 $(LOGS_DIR)/picture.log; exit 1)
+	convert $(BUILD_DIR)/picture.png -dither None -colors 32 PNG8:$(PICTURE_OUT)
 
 # IR FEED POINTS
 # Where the top's M8 straps cross the block's M7 supply pins.
