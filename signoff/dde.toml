@@ -52,11 +52,6 @@ names = ["s_axi_bresp", "s_axi_rresp"]
 reason = "every response is OKAY, as the interface specifies"
 
 [[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches join scan chain segments on clock leaves whose skew would break hold in shift"
-
-[[allow]]
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "registers are whole 32-bit words, so the two lowest address bits are ignored, and no register has bits above 25"
