@@ -12,7 +12,7 @@ describes how ``scripts/bus_report.tcl`` checks a layout against the plan.
 Regions
 -------
 
-All places are x in um from the west core edge. The core is 500.2 um wide
+All places are x in um from the west core edge. The core is 501.2 um wide
 and 99.36 um high.
 
 .. list-table::
@@ -34,7 +34,7 @@ and 99.36 um high.
      - 293.4 to 475.4
      - four slices at a 45.5 um pitch
    * - east
-     - 475.4 to 500.2
+     - 475.4 to 501.2
      - output FIFO
 
 Slice ``s`` starts at 45.4 + 45.5 ``s`` for ``s`` < 4 and at

@@ -3,13 +3,18 @@ Design review
 
 The block plan was reviewed before any design work, against the
 requirements alone, by working concrete cases through it. A second review
-of the plan added three cases (R-1 to R-3). Every finding below changed the
+of the plan added three cases (R-1 to R-3). The clock plan of release 1.1
+was reviewed twice in the same way: first as a tree designed by hand (C-1
+to C-5), then as built, with gate copies by region under the tree
+builder's tree and chains stitched along it (C-6 to C-10). Every finding
+below changed the
 plan or the specification, or states why it did not, and names the test or
 run that covers it. Test names are bench runs (``+test=...`` of
 ``tb/dde_tb.sv``), unit tests under ``tests/unit/``, model tests in
 ``tests/test_model.py`` and sign-off checks. Runs are those of ``runs/``,
 and r14 is the whole sign-off of the clean rebuild, repeated by the
-release run r15.
+release run r15. For release 1.1, r24 is the recorded whole sign-off and
+r25 the release run.
 
 .. list-table::
    :header-rows: 1
@@ -139,3 +144,79 @@ release run r15.
      - Strip origins, strip count and first emitted column follow the
        programmed ``W``.
      - model layout tests at several widths; ``+test=wide``
+   * - C-1
+     - Five cells in series with long trunk wires gave 283 to 364 ps of
+       insertion at SS, not the planned 200 ps.
+     - moderate
+     - Confirmed by r16 (351 ps). The hand-built tree was dropped for the
+       tree builder's with SLVT buffers and gate copies by region
+       (287 ps). The 250 ps aim is missed and its limit stated in the
+       specification.
+     - r16, r21; ``clock_latency`` figure of r24 and r25
+   * - C-2
+     - Nothing balanced a gate copy with 20 leaves against one with 2, so
+       branches under one tap differed by 81 ps at SS.
+     - serious
+     - Confirmed by r16 (registers spread over 235 ps). The tree builder
+       balances gated branches against the rest to a 30 ps skew target.
+     - sign-off ``clocks`` check (port registers against the mean) and
+       ``clock_skew`` figure, r24 and r25
+   * - C-3
+     - On the root or a trunk net of the hand-built tree, the far SRAMs
+       could not lead by 60 ps at FF and stay under 110 ps at SS.
+     - moderate
+     - Confirmed by r16 (28.5 to 86.5 ps at FF). The SRAMs hang on early
+       nets of the builder's tree, as in release 1.0.
+     - SRAM offsets in ``4_cts_timing.rpt``; hold at FF on every SRAM
+       input, r24
+   * - C-4
+     - The ``s_axi_aclk`` tree matched at SS came 13 ps early at FF, and
+       the crossing missed hold by 18 ps.
+     - moderate
+     - The tree is matched at FF, where hold binds. The crossing's
+       remaining hold need is repaired (86 buffers in r21).
+     - hold at FF on the crossing paths, r24; ``make hold-classes``
+   * - C-5
+     - Registers of a gate that were too few for a copy of their own
+       joined a copy 180 um away.
+     - minor
+     - Every region's share of a gate gets its own copy, however small.
+     - ``flow/clock_gates.tcl`` log (91 copies), r21
+   * - C-6
+     - With the tree's corner ratio, a lead of 80 ps at FF is 117 ps at
+       SS, so the SRAM window is 60 to 75 ps at FF at best. As built, 13
+       of 17 SRAMs lead by less than 60 ps at FF (42.7 ps at least).
+     - serious
+     - The window stays an aim. Where no net reaches it, the nearest
+       offset is taken and hold repair pads the SRAM inputs (one buffer
+       in r21). The specification gives the built range and says that
+       the upper bound protects setup into the SRAM.
+     - hold at FF and SS on every SRAM input, r24
+   * - C-7
+     - The two trees share no path, so the derates cost 19.6 ps at FF on
+       the crossing, beyond the 20 ps pin skew and 8 ps uncertainty.
+     - moderate
+     - The specification states the budget, and the crossing keeps its
+       hold buffers.
+     - hold at FF and SS on the crossing paths, r24
+   * - C-8
+     - A gate copy at its registers' centroid moves away from its enable
+       and gets its clock earlier, so the clock-gating check at
+       ``u_output.port_gate.gate_slice6`` was -13.3 ps during repair.
+     - moderate
+     - The clock-gating check is timed and repaired like any path; the
+       specification says so.
+     - sign-off ``slack`` (gating items), r24
+   * - C-9
+     - The integration notes still gave the insertion of release 1.0, 61
+       ps off at SS for a top that balances to them.
+     - moderate
+     - The figures are taken again from the rebuilt timing views.
+     - ``views/dde_ss.lib`` and ``views/dde_ff.lib``, ``rebuilt`` check
+   * - C-10
+     - The plan kept SLVT for repair only, but the tree's buffers are
+       SLVT.
+     - minor
+     - The specification and the flow settings state the exception. The
+       SLVT share is 2.2 % against 32 %.
+     - ``make slvt-share`` in r24

@@ -81,12 +81,13 @@ Clocks and resets
   between the two pins, added to the uncertainty between the clocks. The
   top must hold the skew between the two pins within 20 ps at every corner.
 - The models contain the clock insertion delay as clock-tree arcs of the
-  clock pins. From ``clk`` the registers are reached after 348 to 393 ps
-  at SS and 227 to 251 ps at FF (latest arrival, over the input slew
-  range), and the SRAMs, which are clocked early, from 187 ps at SS and
-  124 ps at FF. ``s_axi_aclk`` is delayed inside the block to match: 341 to
-  373 ps at SS and 207 to 221 ps at FF. The top balances its tree to these
-  figures.
+  clock pins. From ``clk`` the registers are reached after 294 to 325 ps
+  at SS and 209 to 225 ps at FF (latest arrival, rising edge, over the
+  input slew range), and the SRAMs, which are clocked early, from 133 ps
+  at SS and 101 ps at FF. ``s_axi_aclk`` is delayed inside the block to
+  match at FF: 289 to 309 ps at SS and 193 to 201 ps at FF. The top
+  balances its tree to these figures. Release 1.0 had 348 to 393 ps and
+  227 to 251 ps on ``clk``, so a top built for it must be balanced again.
 - ``rst_n`` is asynchronous and synchronized inside. ``s_axi_aresetn`` is
   synchronous to ``s_axi_aclk`` and must meet the AXI input budget.
 - The matcher shares ``rst_n``. A core reset can cut a descriptor between

@@ -447,15 +447,18 @@ keeps every gated branch inside one floorplan region:
   region, with the same enable and test enable. The copies are proved as
   enables by the equivalence check, like the gates themselves.
 - Every gate and copy is placed at the centroid of its registers. The gates
-  of bus stations stay in the stations' bands.
+  of bus stations stay in the stations' bands. A copy far from its enable's
+  source gets its clock earlier than its registers, and the clock-gating
+  check on its enable is timed and repaired like any other path.
 - The tree builder then builds ``clk`` from the pin to the gates and the
   ungated registers and below each gate to its registers, with a 30 ps skew
-  target. It clusters the sinks by place, so registers of one region share
-  the tree down to its lower levels.
-- The tree's buffers are SLVT (``BUFx24`` at the root, ``BUFx12f`` below).
-  That takes about a sixth off the insertion delay, and with it off what
-  the derates cost on unshared paths. They are counted against the SLVT
-  share with the repair cells.
+  target. It clusters the sinks by place, which keeps the branches of one
+  region together.
+- The tree's buffers are SLVT (``BUFx24`` at the root, ``BUFx12f`` below),
+  an exception to the rule that SLVT serves repair only. That takes about a
+  sixth off the insertion delay, and with it off what the derates cost on
+  unshared paths. They are counted against the SLVT share with the repair
+  cells.
 
 We first built the tree as a design of our own: root, three trunk buffers,
 a tap per region, gate copies for every few leaves and leaves of up to 24
@@ -470,15 +473,23 @@ registers), against 341 ps and 211 ps in release 1.0. We aimed at 250 ps.
 Eight or nine cells stand between the pin and a register, about 25 ps each
 at SS, and the root net alone adds about 20 ps of wire.
 
-The SRAM clock pins lead the registers' mean clock arrival by 60 to 80 ps
-at the fast corner and by at most 110 ps at the slow one, so that hold at
-their inputs is met by skew. The upper bound keeps hold at the registers an
-SRAM feeds, because its typical view gives the same clock-to-output (218 ps)
-at every corner. Each SRAM hangs on an early net of the tree through a short
-string of buffers of its own, and where no net gives a lead in that window
-the nearest one is taken. The ``s_axi_aclk`` tree is delayed at its root to
-the ``clk`` tree's mean insertion at the fast corner, so the pair needs no
-hold padding beyond the pin skew allowance.
+The SRAM clock pins should lead the registers' mean clock arrival by 60 to
+80 ps at the fast corner and by at most 110 ps at the slow one, so that
+hold at their inputs is met by skew. The upper bound keeps the setup budget
+of the paths into the SRAMs and the hold of the registers an SRAM feeds,
+whose typical view gives 218 ps of clock-to-output at every corner. Each
+SRAM hangs on an early net of the tree through a short
+string of buffers of its own, and where no net gives a lead in the window
+the nearest one is taken. In the built tree the leads are 42.7 to 75.1 ps
+at FF and 75.5 to 119.5 ps at SS, because the tree slows by more between
+the corners than a short string does. Hold repair pads the SRAM inputs that
+the skew does not cover.
+
+The ``s_axi_aclk`` tree is delayed at its root to the ``clk`` tree's mean
+insertion at the fast corner, where hold binds. The two trees share no
+path, so the crossing's hold budget holds the 8 ps uncertainty, the 20 ps
+pin skew allowance and the derates on both insertions (about 20 ps at FF).
+Hold repair covers that on the crossing paths.
 
 A core reset alone empties the pipeline, ends a descriptor in transfer,
 drops ``pix_ready`` and ``desc_valid``, clears the core counters and waits
@@ -499,9 +510,10 @@ and the ``s_axi_aclk`` domain has a chain of its own.
 Once the clock tree stands, the chains are stitched again along a
 depth-first walk of each clock's tree. At every tree cell the walk takes the
 branches from the latest clock arrival at the fast corner to the earliest,
-and the flops of a leaf from nearest to nearest. The ``clk`` walk is cut
-into 15 chains of equal length, and the ``s_axi_aclk`` walk is the last
-chain. Consecutive flops then share their leaf or hang on sibling leaves,
+and the flops of a leaf from nearest to nearest. The walk takes scan flops
+only, so the two reset synchronizer stages never join a chain. The ``clk``
+walk is cut into 15 chains of equal length, and the ``s_axi_aclk`` walk is
+the last chain. Consecutive flops then share their leaf or hang on sibling leaves,
 and a join between branches mostly captures no later than it launches, so
 shift hold needs little padding. Where a join still misses hold in
 ``shift`` by more than 15 ps, a lockup latch on the launching leaf, open

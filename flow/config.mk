@@ -70,7 +70,7 @@ export MAX_ROUTING_LAYER = M7
 # CORNERS
 # Repairs from the clock tree on see both corners, setup binding at the slow
 # one and hold at the fast one. SLVT cells come in there too, for repair
-# only, and are counted against their share.
+# and the clock tree's buffers only, and are counted against their share.
 export SLVT_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 export SLOW_LIB_FILES = $(LIB_FILES) \
                         $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \

@@ -155,3 +155,67 @@ hold is not judged there. Overflow and DRC counts need a routed design.
      - 0 (stock markers only)
      - die 505.5 x 103.7 um, 52,801 cells
      - :doc:`r15_release`
+   * - r16
+     - clock tree designed by hand, to repair at the clock-tree stage; dropped
+     - -5.6
+     - -6.8
+     - +8.9
+     - 
+     - 
+     - 51,698 cells at the clock-tree stage
+     - :doc:`r16_designed_tree`
+   * - r17
+     - builder's tree, chains ordered by tree within their bands; routed
+     - +32.0
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 
+     - :doc:`r17_scan_order`
+   * - r18
+     - as r17, sibling leaves by clock arrival; routed
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - 
+     - :doc:`r17_scan_order`
+   * - r19
+     - builder's tree, chains stitched along the tree; routed
+     - +14.9
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 
+     - :doc:`r17_scan_order`
+   * - r20
+     - gate copies by region, SLVT tree, chains as in r18; routed
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - 
+     - :doc:`r20_region_gates`
+   * - r21
+     - gate copies by region, SLVT tree, chains along the tree; routed
+     - +16.8
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 
+     - :doc:`r20_region_gates`
+   * - r22
+     - as r21 with SLVT gates and larger sink clusters; stopped at the
+       clock-tree stage
+     - not read
+     - not read
+     - not read
+     - 
+     - 
+     - 
+     - :doc:`r20_region_gates`
