@@ -142,12 +142,19 @@ for each net, which puts a feed point on every M7 strap of that net every
 block's static IR drop was analysed with ideal sources there.
 
 The drops of the two levels add. The block's share of the drop is 3 % per
-rail from the feed points to the cells, and the routed block reaches
-0.96 % on VSS and 0.77 % on VDD (r14, an estimate, since the SRAM power
-is the stated figure). The top's grid must keep its own drop from the
-bumps to these feed points within what the SoC's budget leaves after the
-block's 3 %. The SRAMs draw 3 mW per 256x128 bank, 2 mW per 256x64 bank and 1 mW
-for the luma buffer, which are the figures behind the block's power.
+rail from the feed points to the cells. The top's grid must keep its own
+drop from the bumps to these feed points within what the SoC's budget
+leaves after the block's 3 %.
+
+The sign-off counts each SRAM at the power the requirements state (3 mW per
+256x128 bank, 2 mW per 256x64 bank, 1 mW for the luma buffer, 41 mW for
+the 17) on top of the power its Liberty view gives. That view draws about
+3.4 mW per macro whatever its size (1.345 pJ on every clock edge, none
+gated, and 0.13 mW of leakage), 57.2 mW for the 17. The SRAM part of the
+block's power is therefore 98.2 mW, and the IR analysis draws the same
+currents. If the stated figures are the SRAMs' whole power, both the power
+and the IR drop are overstated by the Liberty part. Either way the SRAM
+figures are estimates, because the views are typical only.
 
 Keep-outs
 ---------

@@ -57,7 +57,9 @@ layout:
   ``u_front.grad_column[7]``.
 - Static IR drop: VDD 0.77 %, VSS 0.96 % (6.7 mV), limit 3 %.
 - Power on the workload run at TT: 107.9 mW, of which the SRAMs' stated
-  98.2 mW.
+  98.2 mW. (Corrected in release 1.1: the stated SRAM power is 41 mW, and
+  the sign-off adds 57.2 mW from the SRAMs' Liberty views to it; see
+  :doc:`../doc/integration`.)
 - Clock skew 60.9 ps, skew at port registers 19.1 ps, clock slew 45.1 ps.
 - Routing: 748,567 um of wire, 0 router violations, 0 opens or shorts,
   nothing above M7. DRC: no marker beyond the stock ones.

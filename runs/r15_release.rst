@@ -54,7 +54,9 @@ in ``r15_bus_report.txt``.
 
 - Static IR drop 0.96 % (6.7 mV) on the worse rail, limit 3 %; an
   estimate, since the SRAM power is the stated figure.
-- Power on the workload at TT: 107.9 mW, of which the SRAMs' 98.2 mW.
+- Power on the workload at TT: 107.9 mW, of which the SRAMs' 98.2 mW
+  (41 mW stated and 57.2 mW from their Liberty views, as corrected in
+  release 1.1; see :doc:`../doc/integration`).
 - Clock skew 60.9 ps, skew at port registers 19.1 ps, clock slew 45.1 ps,
   insertion delay 334.8 ps (``clk``) and 344.3 ps (``s_axi_aclk``) at SS.
 - 52,801 placed cells, 748,567 um of wire on M2 to M7, 594,219 vias,
