@@ -82,10 +82,10 @@ Clocks and resets
   top must hold the skew between the two pins within 20 ps at every corner.
 - The models contain the clock insertion delay as clock-tree arcs of the
   clock pins. From ``clk`` the registers are reached after 294 to 325 ps
-  at SS and 209 to 225 ps at FF (latest arrival, rising edge, over the
-  input slew range), and the SRAMs, which are clocked early, from 133 ps
-  at SS and 101 ps at FF. ``s_axi_aclk`` is delayed inside the block to
-  match at FF: 289 to 309 ps at SS and 193 to 201 ps at FF. The top
+  at SS and 208 to 225 ps at FF (latest arrival, rising edge, over the
+  input slew range), and the SRAMs, which are clocked early, from 132 ps
+  at SS and 100 ps at FF. ``s_axi_aclk`` is delayed inside the block to
+  match at FF: 289 to 309 ps at SS and 193 to 202 ps at FF. The top
   balances its tree to these figures. Release 1.0 had 348 to 393 ps and
   227 to 251 ps on ``clk``, so a top built for it must be balanced again.
 - ``rst_n`` is asynchronous and synchronized inside. ``s_axi_aresetn`` is

@@ -468,8 +468,9 @@ wires and many loads, and the gate level added several hundred gate copies,
 each with the input load of a large buffer. Its SRAM branches could not
 reach the lead window below, so it was dropped.
 
-The insertion delay is 287 ps at SS and 196 ps at FF (mean arrival at the
-registers), against 341 ps and 211 ps in release 1.0. We aimed at 250 ps.
+The insertion delay is 277 ps at SS and 192 ps at FF (the sign-off's mean
+arrival at the registers, r24), against 335 ps and 210 ps in release 1.0.
+We aimed at 250 ps.
 Eight or nine cells stand between the pin and a register, about 25 ps each
 at SS, and the root net alone adds about 20 ps of wire.
 

@@ -31,6 +31,12 @@ write_verilog -remove_cells $::env(FILL_CELLS) $::env(RESULTS_DIR)/6_final.v
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_final.spef
 read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# The reference pins of the port budgets are chosen again on the extracted
+# timing, as the sign-off chooses them. The loads that the constraints set
+# are timed right once the parasitics are read again.
+source flow/tree_constraints.tcl
+read_spef $::env(RESULTS_DIR)/6_final.spef
 set timing_report $::env(REPORTS_DIR)/6_final_timing.rpt
 report_worst_slack -max > $timing_report
 report_tns >> $timing_report

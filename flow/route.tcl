@@ -63,7 +63,13 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
 # ROUTED TIMING REPAIR
 # Extracted wires cost hold at the fast corner a few picoseconds over the
 # global route's estimate, so hold is repaired once more on them, by the
-# router's own step.
+# router's own step. The port budgets count from the registers' mean clock
+# arrival, which the routed wires move too: read on the clock-tree stage's
+# timing, the reference pins stood 10 ps later than the sign-off's, and two
+# warp-grid inputs missed hold there by 4 ps (r23). The constraints are read
+# again on extracted parasitics first.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+source flow/tree_constraints.tcl
 source $::env(POST_DETAIL_ROUTE_TCL)
 set_dont_use $::env(HOLD_BUFFER_CELLS)
 
