@@ -219,3 +219,23 @@ hold is not judged there. Overflow and DRC counts need a routed design.
      - 
      - 
      - :doc:`r20_region_gates`
+   * - r23
+     - clean rebuild, whole sign-off: failed on structure and two hold
+       paths at FF
+     - +22.3
+     - 0
+     - -3.9
+     - 0
+     - 0 (stock markers only)
+     - die 505.5 x 103.7 um, 48,987 cells
+     - :doc:`r23_first_signoff_11`
+   * - r24
+     - release 1.1, clean rebuild, whole sign-off recorded: SIGNOFF PASS
+     - +30.4
+     - 0
+     - +3.4
+     - 0
+     - 0 (stock markers only)
+     - die 505.5 x 103.7 um, 49,160 cells
+     - :doc:`r24_recorded_signoff`
+
