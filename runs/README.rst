@@ -238,4 +238,13 @@ hold is not judged there. Overflow and DRC counts need a routed design.
      - 0 (stock markers only)
      - die 505.5 x 103.7 um, 49,160 cells
      - :doc:`r24_recorded_signoff`
+   * - r25
+     - release 1.1, clean rebuild, release run: SIGNOFF PASS, nothing open
+     - +30.4
+     - 0
+     - +3.4
+     - 0
+     - 0 (stock markers only)
+     - die 505.5 x 103.7 um, 49,160 cells
+     - :doc:`r25_release`
 
