@@ -30,5 +30,9 @@ check (14 of 14). The figures are those of r24
 (:doc:`r24_recorded_signoff`). The whole summary with its notes and the
 own checks' result lines is in ``r25_release_excerpt.txt``.
 
-The DRC deck ran on one draw of 113 of the die's 561 windows, as in r24;
-no further seeds were drawn for this release.
+The DRC deck runs on a sample of 113 of the die's 561 windows of 10 um.
+Two more draws of the same size on the GDS of this run
+(``signoff run signoff/dde.toml --only drc --seed N`` with N = 2 and 3)
+also passed, with 54,447 and 56,837 markers in rules that stock blocks
+break too. The draws may overlap, so together they still do not cover
+every window.
