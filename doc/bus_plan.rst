@@ -107,11 +107,12 @@ the centre, which carries the following wires:
 
 - 76 of the filter broadcast (19 to each of slices 4 to 7)
 - 148 of the cell return (37 from each of slices 4 to 7)
-- 151 of the descriptor
+- 152 of the descriptor (151 before release 1.2)
 - 9 of the gather start
-- 2 of the beat sent, which also feed the counter events
+- 3 of the beat sent, which also feed the counter events (2 before
+  release 1.2)
 
-These 386 wires take 29 % of the free M6 tracks. The west edge of the
+These 388 wires take 29 % of the free M6 tracks. The west edge of the
 centre carries 261. The warp grid runs north to south on M5, its pin
 layer, at the pins' 0.432 um pitch across 41 um of the centre.
 
@@ -143,7 +144,7 @@ Buses
      - 64
      - M6, M4
    * - descriptor
-     - 128 + 21 + 1 + 1
+     - 128 + 21 + 1 + 1 + 1 (frame end from release 1.2)
      - lanes to the output FIFO
      - 1
      - 215
@@ -185,7 +186,7 @@ Buses
      - 72
      - M6, M4
    * - counter events
-     - 1 + 1
+     - 2 + 1 (frame sent from release 1.2)
      - output FIFO to the registers
      - 4, the first shared with the beat sent
      - 430
@@ -287,7 +288,11 @@ The places follow from the bus ends and the 120 um limit:
 - Geometry, descriptor and beat sent. The one station sits halfway.
 - Counter events. ``u_sent_st1`` keeps the beat sent's place, and the
   other three cut the remaining 322.5 um to the registers into four hops
-  of 80.6 um.
+  of 80.6 um. From release 1.2 each station also carries the frame-sent
+  event. Its new data register stands at the station's planned place,
+  beside the descriptor-sent register, and shares the station's clock
+  gate. The plan data names stations by instance, so it covers the new
+  registers unchanged.
 - Warp grid. The register rows stand under the pin window, which is
   centred on the core (x = 250.1), at mid-height (y = 49.7), 50 um from
   either pin edge.

@@ -205,10 +205,12 @@ cycles at most.
      - clip level, as a fraction of 65536
    * - 0x0C
      - ``STATUS``
-     - 0 ``MARKER_ERROR``
+     - 0 ``MARKER_ERROR``, 1 ``FRAME_SENT`` (from release 1.2)
      - RW1C
-     - 0
-     - set by a marker error, cleared by writing 1
+     - 0, 0
+     - ``MARKER_ERROR`` is set by a marker error. ``FRAME_SENT`` is set
+       when the last beat of a frame's last descriptor is taken. Writing
+       1 to a bit clears it
    * - 0x10
      - ``MARKER_ERRORS``
      - 15:0
@@ -239,6 +241,24 @@ buffer is full.
 clears it and a core reset does not. The three counters belong to the core
 and are read across the 2:1 clock boundary directly.
 
+Frame sent (from release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``STATUS.FRAME_SENT`` tells software that the matcher has taken every
+descriptor of a frame. A frame's last descriptor is the last one that its
+last strip emits, with the tag ``(F - 10, H - 10)`` of the frame's own
+geometry. The bit is set when the eighth beat of that descriptor is taken.
+No earlier descriptor sets it, and a frame that a marker error or a core
+reset cut short never sends its last descriptor, so it never sets the bit.
+``FRAMES`` still counts frames whose last pixel was accepted, which happens
+about ten rows and a strip flush before the frame's last descriptor.
+
+The bit belongs to the AXI reset domain, like ``MARKER_ERROR``. It stays
+set until software writes 1 to bit 1 of ``STATUS`` or an AXI reset clears
+it. Writing 1 to bit 0 leaves it, and writing 1 to bit 1 leaves
+``MARKER_ERROR``. Once ``FRAME_SENT`` reads set, ``DESCRIPTORS`` already
+counts the frame's last descriptor.
+
 Geometry registers (``FRAME_SIZE``, ``STRIP_WIDTH``, ``CLIP_LEVEL``) may be
 written at any time. The engine copies them when it accepts a frame start,
 so a write applies from the next frame on.
@@ -266,6 +286,32 @@ When requests meet
        write's address and data returns the value from before the write
    * - ``STATUS`` write of 1 in the cycle a marker error sets it
      - the bit stays set
+   * - ``STATUS`` write of 1 to bit 1 at the edge that sets
+       ``FRAME_SENT`` (from release 1.2)
+     - the bit stays set
+   * - last beat of a frame taken, and ``STATUS`` read (from release 1.2)
+     - ``FRAME_SENT`` is set at the first ``s_axi_aclk`` edge at least six
+       ``clk`` edges after the edge that takes the beat. A read whose
+       address is taken at that edge or earlier returns it clear, and a
+       read whose address is taken at a later edge returns it set, so a
+       read taken 8 or 9 ``clk`` edges after the beat sees it
+   * - next frame's pixels accepted while the last descriptors of the
+       previous frame are still in the engine (from release 1.2)
+     - ``FRAME_SENT`` is set by the previous frame's last descriptor,
+       whatever the new frame's geometry
+   * - marker error in the last strip of a frame (from release 1.2)
+     - the frame's last descriptor is never sent and ``FRAME_SENT`` is not
+       set by that frame; descriptors of the strip whose gathers were
+       issued before the error still leave
+   * - frame start where it is not expected (from release 1.2)
+     - the cut frame never sets ``FRAME_SENT``; the new frame sets it when
+       its own last descriptor is taken
+   * - core reset that takes effect (the third edge after ``rst_n``
+       falls) at the edge that takes a frame's last beat or at one of the
+       six edges after it (from release 1.2)
+     - the event may be lost on its way west, so whether ``FRAME_SENT``
+       is set is free. A core reset that takes effect at a later edge
+       leaves the bit set
    * - marker error seen in ``STATUS`` and in ``MARKER_ERRORS``
      - ``STATUS.MARKER_ERROR`` is set at the first ``s_axi_aclk`` edge at
        least two ``clk`` edges after the error, so it may trail the counter
@@ -306,7 +352,11 @@ counts below, and the testbench checks them.
    * - ``s_axi_aresetn`` sampled low
      - from that edge ``awready``, ``wready``, ``arready``, ``bvalid`` and
        ``rvalid`` are low, registers return to their reset values, a
-       pending response is lost
+       pending response is lost. A frame's last beat taken while the AXI
+       reset is held sets no ``FRAME_SENT`` (from release 1.2)
+   * - ``rst_n`` low (from release 1.2)
+     - ``STATUS.FRAME_SENT`` keeps its value, and the frame in progress
+       never sets it
    * - ``s_axi_aresetn`` sampled high again
      - ``awready``, ``wready`` and ``arready`` are high in the first
        ``s_axi_aclk`` cycle after the edge that samples it high

@@ -407,6 +407,32 @@ slot's eighth beat, back-to-back slots need
 credit of the eighth beat is back 15 cycles after the slot start at 16
 lanes and 23 at 8 lanes, so ``OUT_DEPTH`` is 16 at both.
 
+Frame sent (from release 1.2)
+-----------------------------
+
+The matcher may start its pass over a frame only when every descriptor of
+the frame has been taken, which ``STATUS.FRAME_SENT`` reports (see
+:doc:`interface`). The slot controller marks the gather of each frame's
+last descriptor, the item ``(W - 10, H - 10)`` of the strip with
+``s(k) = F - W``, counted on the frame's own copy of the geometry. The mark
+is one bit beside the 21-bit tag, and it travels with the tag through the
+lanes' tag queue, the descriptor bus and the output FIFO, so it stays with
+its descriptor whatever follows. The next frame's first slots may run while
+the last descriptors of the previous frame are still in the lanes or the
+FIFO.
+
+When the eighth beat of a marked descriptor is taken, the output unit sends
+a frame-sent event on the counter-events bus, beside the descriptor-sent
+event of the same beat. In the west the event is held for two ``clk``
+cycles, so that an ``s_axi_aclk`` edge falls inside it, and sets the bit.
+A set and a clear at the same edge leave the bit set.
+
+The gather of a frame's last descriptor is issued in the last strip's
+flush, after every pixel of the frame was accepted, so a marker error can
+never cut a frame after its mark. An abandoned strip issues no further
+gathers, so a broken frame is never marked. A core reset empties the tag
+queue, the FIFO and the stations, which drops a mark or an event in flight.
+
 Throughput
 ----------
 
@@ -536,7 +562,8 @@ Units
        buffer, push reports to the slot controller
    * - ``dde_axi_regs``
      - west
-     - AXI4-Lite slave, registers, ``STATUS``, core counters
+     - AXI4-Lite slave, registers, ``STATUS`` (with ``FRAME_SENT`` from
+       release 1.2), core counters
    * - ``dde_front``
      - west
      - luma buffer, gradients, CORDIC, orientation binning
@@ -626,7 +653,7 @@ so every slice keeps the same schedule apart from its phase ``psi(s)``.
      - every slice to the gather
      - 2
    * - descriptor
-     - 128 + 21 + 1 + 1
+     - 128 + 21 + 1 + 1 + 1 (frame end from release 1.2)
      - lanes to the output FIFO
      - 1
    * - beat sent
@@ -638,7 +665,7 @@ so every slice keeps the same schedule apart from its phase ``psi(s)``.
      - input unit's frame copy to the centre
      - 1
    * - counter events
-     - 1 + 1
+     - 2 + 1 (frame sent from release 1.2)
      - output FIFO to the registers, the beat-sent station first
      - 4
 

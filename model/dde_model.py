@@ -310,10 +310,22 @@ def stream_descriptors(words, geometries):
     geometries gives (F, H, W, clip) for each accepted frame start, in order.
     Returns (descriptors as (frame_x, y, bytes), marker errors, frames completed).
     """
+    found, errors, completed, _ = stream_frame_ends(words, geometries)
+    return found, errors, completed
+
+
+def stream_frame_ends(words, geometries):
+    """stream_descriptors with the indices of the descriptors that set STATUS.FRAME_SENT.
+
+    From release 1.2: a frame's last descriptor, tag (F - 10, H - 10), is the
+    last one that its last strip emits, and only a frame whose every pixel was
+    accepted sends it.
+    """
     geometry_queue = list(geometries)
     found = []
     errors = 0
     completed = 0
+    ends = []
     expected = None  # iterator over the pixels of the current frame, or None while dropping
     strip_pixels = []
 
@@ -337,6 +349,7 @@ def stream_descriptors(words, geometries):
                     strip_index += 1
                     if strip_index == len(layout):
                         completed += 1
+                        ends.append(len(found) - 1)
                         expected = None
                 continue
             errors += 1
@@ -359,4 +372,4 @@ def stream_descriptors(words, geometries):
             continue
         strip_pixels = [word & 0xFF]
 
-    return found, errors, completed
+    return found, errors, completed, ends

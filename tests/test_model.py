@@ -412,3 +412,34 @@ def test_cases_exercise_bins_and_clip():
 
     found = m.frame_descriptors(gen_cases.with_flat_band(texture(H, F, 102), 30, 72), F, H, W, CLIP)
     assert sum(q == [0] * 128 for _, _, q in found) >= 23 * 6
+
+
+# FRAME SENT (from release 1.2)
+
+def test_frame_ends_at_last_descriptor_of_whole_frames():
+    F, H, W = 144, 24, 64
+    frames = [texture(H, F, 81), texture(H, F, 82)]
+    words = m.pixel_words(frames[0], F, H, W) + m.pixel_words(frames[1], F, H, W)
+    found, errors, completed, ends = m.stream_frame_ends(words, [(F, H, W, CLIP)] * 2)
+    assert (errors, completed) == (0, 2)
+    assert [found[i][:2] for i in ends] == [(F - 10, H - 10)] * 2
+    assert ends == [len(found) // 2 - 1, len(found) - 1]
+
+
+def test_frame_ends_follow_each_frame_geometry():
+    first, second = (144, 24, 64), (96, 20, 96)
+    words = m.pixel_words(texture(24, 144, 83), *first) + m.pixel_words(texture(20, 96, 84), *second)
+    found, _, completed, ends = m.stream_frame_ends(words, [first + (CLIP,), second + (CLIP,)])
+    assert completed == 2
+    assert [found[i][:2] for i in ends] == [(134, 14), (86, 10)]
+
+
+def test_broken_last_strip_sends_no_frame_end():
+    F, H, W = 144, 24, 64
+    broken = texture(H, F, 85)
+    words = m.strip_words(broken, F, H, W, 0) + m.strip_words(broken, F, H, W, 1)
+    words += m.strip_words(broken, F, H, W, 2)[:(H - 2) * W]
+    words += m.strip_words(broken, F, H, W, 0)
+    found, errors, completed, ends = m.stream_frame_ends(words, [(F, H, W, CLIP)] * 2)
+    assert (errors, completed, ends) == (1, 0, [])
+    assert all(d[:2] != (F - 10, H - 10) for d in found)
