@@ -179,3 +179,4 @@ picture: $(PICTURE_DESIGN) flow/picture.tcl $(BUS_PLAN)
 # Where the top's M8 straps cross the block's M7 supply pins.
 feed-points: $(CHECK_DEF)
 	$(PYTHON) scripts/feed_points.py --def $(CHECK_DEF) --out signoff/dde_feed_points.toml
+include eco/eco.mk
