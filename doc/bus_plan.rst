@@ -113,7 +113,7 @@ the centre, which carries the following wires:
   release 1.2)
 
 These 388 wires take 29 % of the free M6 tracks. The west edge of the
-centre carries 261. The warp grid runs north to south on M5, its pin
+centre carries 262 (261 before release 1.2). The warp grid runs north to south on M5, its pin
 layer, at the pins' 0.432 um pitch across 41 um of the centre.
 
 Buses
@@ -193,7 +193,8 @@ Buses
      - 108
      - M6, M4
    * - beat sent
-     - 1 + 1
+     - 1 + 1 (its station, shared with the counter events, holds 2 + 1 from
+       release 1.2)
      - output FIFO to the slot controller
      - 1
      - 215

@@ -251,13 +251,16 @@ geometry. The bit is set when the eighth beat of that descriptor is taken.
 No earlier descriptor sets it, and a frame that a marker error or a core
 reset cut short never sends its last descriptor, so it never sets the bit.
 ``FRAMES`` still counts frames whose last pixel was accepted, which happens
-about ten rows and a strip flush before the frame's last descriptor.
+about one strip row (``W + 5`` slots) and the lanes' latency before the
+frame's last descriptor is sent.
 
 The bit belongs to the AXI reset domain, like ``MARKER_ERROR``. It stays
 set until software writes 1 to bit 1 of ``STATUS`` or an AXI reset clears
 it. Writing 1 to bit 0 leaves it, and writing 1 to bit 1 leaves
 ``MARKER_ERROR``. Once ``FRAME_SENT`` reads set, ``DESCRIPTORS`` already
-counts the frame's last descriptor.
+counts the frame's last descriptor, unless a core reset has cleared the
+counter since. With geometry register values outside their ranges,
+``FRAME_SENT`` is free.
 
 Geometry registers (``FRAME_SIZE``, ``STRIP_WIDTH``, ``CLIP_LEVEL``) may be
 written at any time. The engine copies them when it accepts a frame start,
@@ -292,13 +295,19 @@ When requests meet
    * - last beat of a frame taken, and ``STATUS`` read (from release 1.2)
      - ``FRAME_SENT`` is set at the first ``s_axi_aclk`` edge at least six
        ``clk`` edges after the edge that takes the beat. A read whose
-       address is taken at that edge or earlier returns it clear, and a
-       read whose address is taken at a later edge returns it set, so a
-       read taken 8 or 9 ``clk`` edges after the beat sees it
+       address is taken at that edge or earlier returns the value from
+       before the set, and a read whose address is taken at a later edge
+       returns it set, so a read taken 8 or 9 ``clk`` edges after the
+       beat sees it
    * - next frame's pixels accepted while the last descriptors of the
        previous frame are still in the engine (from release 1.2)
      - ``FRAME_SENT`` is set by the previous frame's last descriptor,
        whatever the new frame's geometry
+   * - marker error after a frame's last pixel was accepted: a frame start
+       that fails its check, or an error in the next frame (from release
+       1.2)
+     - the frame is whole, its flush runs in full and its last descriptor
+       sets ``FRAME_SENT``
    * - marker error in the last strip of a frame (from release 1.2)
      - the frame's last descriptor is never sent and ``FRAME_SENT`` is not
        set by that frame; descriptors of the strip whose gathers were
@@ -352,8 +361,12 @@ counts below, and the testbench checks them.
    * - ``s_axi_aresetn`` sampled low
      - from that edge ``awready``, ``wready``, ``arready``, ``bvalid`` and
        ``rvalid`` are low, registers return to their reset values, a
-       pending response is lost. A frame's last beat taken while the AXI
-       reset is held sets no ``FRAME_SENT`` (from release 1.2)
+       pending response is lost. ``STATUS.FRAME_SENT`` stays clear at
+       every edge that samples ``s_axi_aresetn`` low, so a frame's last
+       beat whose setting edge (the first ``s_axi_aclk`` edge at least six
+       ``clk`` edges after the take) samples it low is lost, and one
+       taken up to seven ``clk`` edges before the edge that samples it
+       high again sets the bit after the reset (from release 1.2)
    * - ``rst_n`` low (from release 1.2)
      - ``STATUS.FRAME_SENT`` keeps its value, and the frame in progress
        never sets it

@@ -412,26 +412,57 @@ Frame sent (from release 1.2)
 
 The matcher may start its pass over a frame only when every descriptor of
 the frame has been taken, which ``STATUS.FRAME_SENT`` reports (see
-:doc:`interface`). The slot controller marks the gather of each frame's
-last descriptor, the item ``(W - 10, H - 10)`` of the strip with
-``s(k) = F - W``, counted on the frame's own copy of the geometry. The mark
-is one bit beside the 21-bit tag, and it travels with the tag through the
+:doc:`interface`). The slot controller sets a frame-end bit on the gather
+of each frame's last descriptor, the item ``(W - 10, H - 10)`` of the strip
+with ``s(k) = F - W``, counted on the frame's own copy of the geometry. The
+bit stands beside the 21-bit tag, and it travels with the tag through the
 lanes' tag queue, the descriptor bus and the output FIFO, so it stays with
-its descriptor whatever follows. The next frame's first slots may run while
-the last descriptors of the previous frame are still in the lanes or the
-FIFO.
+its descriptor whatever follows. The next frame's pixels may be accepted
+while the previous frame's last descriptors are still in the lanes, and its
+first slots may run while they are on the descriptor bus or in the FIFO.
 
-When the eighth beat of a marked descriptor is taken, the output unit sends
-a frame-sent event on the counter-events bus, beside the descriptor-sent
-event of the same beat. In the west the event is held for two ``clk``
-cycles, so that an ``s_axi_aclk`` edge falls inside it, and sets the bit.
-A set and a clear at the same edge leave the bit set.
+The event reaches the bit through these registers, with ``T`` the ``clk``
+edge that takes the eighth beat of a descriptor with the frame-end bit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - reset
+   * - ``T``
+     - frame-sent register of the output unit, loaded with the take
+     - core
+   * - ``T + 1`` to ``T + 4``
+     - frame-sent bit of the counter-events stations ``u_sent_st1``,
+       ``u_count_st2``, ``u_count_st3`` and ``u_count_st4``
+     - core (the valid bit)
+   * - ``T + 5``
+     - the two hold registers in the west, which keep the event for two
+       cycles (``T + 5`` to ``T + 7``)
+     - core
+   * - first ``s_axi_aclk`` edge from ``T + 6``
+     - ``STATUS.FRAME_SENT``
+     - AXI
+
+The event is the valid bit of ``u_count_st4`` and its frame-sent bit
+together, because a station's data registers keep their last value. The
+``DESCRIPTORS`` counter steps at ``T + 5`` from the same station. Exactly
+one ``s_axi_aclk`` edge falls in the hold, and two frame ends are at least
+28 descriptors apart, so no event is merged or lost. A set and a clear at
+the same edge leave the bit set, and an edge that samples
+``s_axi_aresetn`` low leaves it clear.
 
 The gather of a frame's last descriptor is issued in the last strip's
-flush, after every pixel of the frame was accepted, so a marker error can
-never cut a frame after its mark. An abandoned strip issues no further
-gathers, so a broken frame is never marked. A core reset empties the tag
-queue, the FIFO and the stations, which drops a mark or an event in flight.
+flush, after every pixel of the frame was accepted. An abort mark is
+acted on only between strips or while a strip takes pixels, so a marker
+error after a frame's last pixel (a frame start that fails its check, or an
+error in the next frame) leaves the flush of that frame whole. An abandoned
+strip issues no further gathers, so a broken frame never sets the
+frame-end bit. A core reset empties the tag queue, the FIFO and the
+stations, which drops a frame-end bit or an event in flight. Outside the
+register ranges no frame-end bit may be sent (with ``H`` below 20 no row is
+emitted), so ``FRAME_SENT`` is free there.
 
 Throughput
 ----------
@@ -657,7 +688,8 @@ so every slice keeps the same schedule apart from its phase ``psi(s)``.
      - lanes to the output FIFO
      - 1
    * - beat sent
-     - 1 + 1
+     - 1 + 1 (its station, shared with the counter events, holds 2 + 1 from
+       release 1.2)
      - output FIFO to the slot controller
      - 1
    * - geometry
