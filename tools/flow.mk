@@ -32,6 +32,15 @@ laypnr -threads $(THREADS) -no_splash -no_init -exit $(1) \
   > $(LOGS_DIR)/$(2).log 2>&1 || (tail -30 $(LOGS_DIR)/$(2).log; exit 1)
 endef
 
+# The same in a build folder of its own, for the ECO stages, whose
+# databases sit beside the main flow's.
+define run_layout_at
+mkdir -p $(3)/results $(3)/reports $(3)/logs
+RESULTS_DIR=$(3)/results REPORTS_DIR=$(3)/reports LOGS_DIR=$(3)/logs \
+  laypnr -threads $(THREADS) -no_splash -no_init -exit $(1) \
+  > $(3)/logs/$(2).log 2>&1 || (tail -30 $(3)/logs/$(2).log; exit 1)
+endef
+
 # EQUIVALENCE
 # The placed netlist against the RTL's reference in functional mode, where
 # scan_en holds scan_out low as the RTL does. eqcheck refuses paths through
