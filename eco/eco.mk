@@ -8,6 +8,10 @@ ECO_PATCHES = eco/rtl.patch eco/tb.patch
 
 .PHONY: eco-src
 
+# The rules below are those of the main make. The copy's synthesis runs in a
+# make of its own with BUILD_DIR set to the ECO's folder, which leaves them out.
+ifeq ($(BUILD_DIR),build/flow)
+
 # PATCHED COPY
 eco-src: $(ECO_SRC)/patched
 
@@ -19,3 +23,119 @@ $(ECO_SRC)/patched: $(ECO_PATCHES) $(wildcard rtl/*.sv) tb/dde_tb.sv
 	  if [ -s $$patch ]; then patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; fi; \
 	done
 	touch $@
+
+# THE FROZEN DATABASE
+# The routed database of release 1.1 and its netlist and DEF, built by the
+# main flow. They are named by their absolute paths, so that make takes them
+# as plain files and never runs the main flow's stages from here: make
+# signoff builds them first.
+ECO_BASE = $(abspath build/flow/results)
+ECO_START_DB = $(ECO_BASE)/5_route.odb
+ECO_START_NETLIST = $(ECO_BASE)/6_final.v
+ECO_START_DEF = $(ECO_BASE)/6_final.def
+
+# The DEF has the same rule in flow/views.mk.
+$(ECO_START_DB) $(ECO_START_NETLIST):
+	@echo "eco: no routed layout of release 1.1 at $@"; exit 1
+
+ECO_FLOW = $(ECO_DIR)/flow
+ECO_RESULTS = $(ECO_FLOW)/results
+ECO_REPORTS = $(ECO_FLOW)/reports
+ECO_SYNTH = $(ECO_RESULTS)/1_synth.v
+ECO_EDITS = $(ECO_RESULTS)/e0_edits.tcl
+ECO_EDIT_DB = $(ECO_RESULTS)/e1_edit.odb
+
+.PHONY: eco-synth eco-edits eco-edit
+
+# SYNTHESIS OF THE COPY
+# The same synthesis script and settings as the frozen design
+eco-synth: $(ECO_SRC)/patched
+	$(MAKE) --no-print-directory synth BUILD_DIR=$(ECO_FLOW) DESIGN_JSON=eco/design.json
+
+$(ECO_SYNTH): eco-synth ;
+
+# A stage is remade when the content of its inputs changes: a file that is
+# written again unchanged keeps its date.
+define keep_if_same
+if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# NETLIST EDITS
+eco-edits: $(ECO_EDITS)
+
+$(ECO_EDITS): $(ECO_SYNTH) $(ECO_START_NETLIST) $(ECO_START_DEF) eco/eco_netlist.py flow/config.mk
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	$(PYTHON) eco/eco_netlist.py --layout-netlist $(ECO_START_NETLIST) --layout-def $(ECO_START_DEF) \
+		--patched $(ECO_SYNTH) --liberty $(SLOW_LIB_FILES) $(ADDITIONAL_LIBS) \
+		--scan-swap $(SCAN_SWAP_CELLS) --out $@.new --report $(ECO_REPORTS)/e0_edits.rpt
+	$(call keep_if_same,$@)
+
+# EDIT AND PLACEMENT
+eco-edit: $(ECO_EDIT_DB)
+
+$(ECO_EDIT_DB): export ECO_START_DB := $(ECO_START_DB)
+$(ECO_EDIT_DB): export ECO_EDITS := $(ECO_EDITS)
+$(ECO_EDIT_DB): $(ECO_EDITS) $(ECO_START_DB) eco/eco_edit.tcl
+	$(call run_layout_at,eco/eco_edit.tcl,e1_edit,$(ECO_FLOW))
+	grep '^eco:\|^scan:' $(ECO_FLOW)/logs/e1_edit.log
+
+# ROUTING
+ECO_ROUTE_DB = $(ECO_RESULTS)/5_route.odb
+
+.PHONY: eco-route
+
+eco-route: $(ECO_ROUTE_DB)
+
+$(ECO_ROUTE_DB): $(ECO_EDIT_DB) eco/eco_route.tcl $(POST_DETAIL_ROUTE_TCL)
+	$(call run_layout_at,eco/eco_route.tcl,e2_route,$(ECO_FLOW))
+	grep '^route:' $(ECO_FLOW)/logs/e2_route.log
+
+# FINISH
+# The main flow's finishing stage: fill, checks, the final database, DEF,
+# netlist and parasitics, and the timing report.
+ECO_FINAL_DB = $(ECO_RESULTS)/6_final.odb
+ECO_FINAL_DEF = $(ECO_RESULTS)/6_final.def
+ECO_FINAL_NETLIST = $(ECO_RESULTS)/6_final.v
+ECO_FINAL_GDS = $(ECO_RESULTS)/6_final.gds
+
+.PHONY: eco-finish eco-gds eco-views eco-views-commit eco-equivalence eco
+
+eco-finish: $(ECO_FINAL_DB)
+
+$(ECO_FINAL_DB): $(ECO_ROUTE_DB) flow/finish.tcl flow/scan_chains.tcl
+	$(call run_layout_at,flow/finish.tcl,6_finish,$(ECO_FLOW))
+	grep '^scan:' $(ECO_FLOW)/logs/6_finish.log
+
+$(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST): $(ECO_FINAL_DB) ;
+
+# GDS
+eco-gds: $(ECO_FINAL_GDS)
+
+$(ECO_FINAL_GDS): $(ECO_FINAL_DEF) flow/merge_gds.py
+	$(PYTHON) flow/merge_gds.py --def $(ECO_FINAL_DEF) --lef $(TECH_LEF) $(SC_LEF) $(SLVT_LEF) $(ADDITIONAL_LEFS) \
+		--gds $(GDS_FILES) --allow-empty '$(GDS_ALLOW_EMPTY)' --tech $(KLAYOUT_TECH_FILE) \
+		--out $@ > $(ECO_FLOW)/logs/6_gds.log 2>&1 || (tail -20 $(ECO_FLOW)/logs/6_gds.log; exit 1)
+	tail -3 $(ECO_FLOW)/logs/6_gds.log
+
+# HAND-OFF VIEWS
+# The main flow's rules on the ECO's folder. Release 1.2 keeps its views in
+# eco/views, beside those of release 1.1 in views/.
+eco-views: $(ECO_FINAL_DB)
+	$(MAKE) --no-print-directory views BUILD_DIR=$(ECO_FLOW)
+
+eco-views-commit: eco-views
+	mkdir -p eco/views
+	cp $(ECO_FLOW)/views/$(DESIGN_NAME).lef $(ECO_FLOW)/views/$(DESIGN_NAME)_ss.lib \
+		$(ECO_FLOW)/views/$(DESIGN_NAME)_ff.lib eco/views/
+
+# EQUIVALENCE
+# The routed ECO netlist against the patched RTL's reference, in functional
+# mode as for release 1.1. The routed netlist holds SLVT cells too.
+eco-equivalence: $(ECO_FINAL_NETLIST)
+	$(MAKE) --no-print-directory equivalence BUILD_DIR=$(ECO_FLOW) DESIGN_JSON=eco/design.json \
+		CHECK_NETLIST=$(abspath $(ECO_FINAL_NETLIST)) SYNTH_LIBS="$(SLOW_LIB_FILES) $(ADDITIONAL_LIBS)"
+
+# The whole ECO, from the patches to the GDS and views
+eco: eco-gds eco-views
+
+endif
