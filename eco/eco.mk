@@ -118,15 +118,15 @@ $(ECO_FINAL_GDS): $(ECO_FINAL_DEF) flow/merge_gds.py
 	tail -3 $(ECO_FLOW)/logs/6_gds.log
 
 # HAND-OFF VIEWS
-# The main flow's rules on the ECO's folder. Release 1.2 keeps its views in
-# eco/views, beside those of release 1.1 in views/.
+# The main flow's rules on the ECO's folder. Release 1.2 keeps its timing
+# views in eco/views, beside those of release 1.1 in views/. Its abstract is
+# that of release 1.1, which the sign-off compares with the one built here.
 eco-views: $(ECO_FINAL_DB)
 	$(MAKE) --no-print-directory views BUILD_DIR=$(ECO_FLOW)
 
 eco-views-commit: eco-views
 	mkdir -p eco/views
-	cp $(ECO_FLOW)/views/$(DESIGN_NAME).lef $(ECO_FLOW)/views/$(DESIGN_NAME)_ss.lib \
-		$(ECO_FLOW)/views/$(DESIGN_NAME)_ff.lib eco/views/
+	cp $(ECO_FLOW)/views/$(DESIGN_NAME)_ss.lib $(ECO_FLOW)/views/$(DESIGN_NAME)_ff.lib eco/views/
 
 # EQUIVALENCE
 # The routed ECO netlist against the patched RTL's reference, in functional

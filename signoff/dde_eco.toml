@@ -119,8 +119,9 @@ figure = "nets_rerouted"
 max = 400
 
 # HAND-OFF VIEWS
+# The ECO keeps the abstract of release 1.1, pins and obstructions alike.
 [[rebuilt]]
-committed = "eco/views/dde.lef"
+committed = "views/dde.lef"
 built = "build/eco/flow/views/dde.lef"
 
 [[rebuilt]]
