@@ -78,6 +78,15 @@ $(ECO_EDIT_DB): export ECO_EDITS := $(ECO_EDITS)
 $(ECO_EDIT_DB): $(ECO_EDITS) $(ECO_START_DB) eco/eco_edit.tcl
 	$(call run_layout_at,eco/eco_edit.tcl,e1_edit,$(ECO_FLOW))
 	grep '^eco:\|^scan:' $(ECO_FLOW)/logs/e1_edit.log
+	$(call eco_check,$(ECO_RESULTS)/e1_edit.v,$(ECO_RESULTS)/e1_edit.def) | tee $(ECO_REPORTS)/e1_check.rpt
+
+# CHECK OF AN EDITED NETLIST
+# Every endpoint of the edited layout against the patched netlist, by
+# simulation of both: netlist, DEF.
+define eco_check
+$(PYTHON) eco/eco_netlist.py --check --layout-netlist $(1) --layout-def $(2) --patched $(ECO_SYNTH) \
+	--liberty $(SLOW_LIB_FILES) $(ADDITIONAL_LIBS) --scan-swap $(SCAN_SWAP_CELLS)
+endef
 
 # ROUTING
 ECO_ROUTE_DB = $(ECO_RESULTS)/5_route.odb
@@ -137,5 +146,30 @@ eco-equivalence: $(ECO_FINAL_NETLIST)
 
 # The whole ECO, from the patches to the GDS and views
 eco: eco-gds eco-views
+
+# SIGN-OFF
+# The sign-off command on the ECO's configuration, then the proof and the
+# project's own checks on the ECO's netlist and layout. Every step runs, and
+# the target fails if any of them failed.
+ECO_SIGNOFF_OUT = build/signoff/dde_eco
+ECO_CHECKS_DIR = $(ECO_DIR)/checks
+ECO_RTL_FILES = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' eco/design.json)
+ECO_CHECK_NETLIST = $(abspath $(ECO_FINAL_NETLIST))
+ECO_CHECK_DEF = $(abspath $(ECO_FINAL_DEF))
+
+.PHONY: eco-signoff
+
+eco-signoff: eco
+	@status=0; \
+	signoff run signoff/dde_eco.toml -j $(THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-equivalence || status=1; \
+	$(MAKE) --no-print-directory xcheck NETLIST=$(ECO_CHECK_NETLIST) CHECKS_DIR=$(ECO_CHECKS_DIR) \
+		XCHECK_RTL="$(ECO_RTL_FILES)" || status=1; \
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO_CHECK_NETLIST) CHECKS_DIR=$(ECO_CHECKS_DIR) || status=1; \
+	$(MAKE) --no-print-directory slvt-share NETLIST=$(ECO_CHECK_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(ECO_CHECK_DEF) SYNTH_NETLIST=$(ECO_SYNTH) || status=1; \
+	$(MAKE) --no-print-directory bus-report DEF=$(ECO_CHECK_DEF) BUS_DIR=$(ECO_DIR)/bus || status=1; \
+	$(MAKE) --no-print-directory check-views BUILD_DIR=$(ECO_FLOW) || status=1; \
+	exit $$status
 
 endif

@@ -73,11 +73,15 @@ proc eco_net {name} {
   odb::dbNet_create $::block $name
 }
 
+# The database keeps the brackets of a register's name escaped, as the
+# netlist of synthesis gives them. A new register's name is stored the same
+# way, or the DEF takes its brackets for a bus bit.
 proc new_cell {name master x y} {
   set cell_master [$::db findMaster $master]
   if {$cell_master eq "NULL"} {
     error "eco: no master $master"
   }
+  set name [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
   set inst [odb::dbInst_create $::block $cell_master $name]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
@@ -92,28 +96,47 @@ proc eco_gate {name master x y pins} {
   }
 }
 
-# The first cell after a flop on its chain: the scan input of the next flop
-# or the chain's output gate, or the first buffer on the way to one.
-proc chain_hop {net} {
+# The pins from a flop's output to the next scan input on its chain, or to
+# the chain's output gate, through buffers that repair put on the way.
+proc chain_path {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     set pin [[$iterm getMTerm] getName]
     if {[string match SDFH* $master] && $pin eq "SI"} {
-      return $iterm
+      return [list $iterm]
     }
     if {[string match scan_out_gate_* [$inst getName]] && $pin eq "B"} {
-      return $iterm
+      return [list $iterm]
     }
     if {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
       set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL" && [chain_hop $output] ne ""} {
-        return $iterm
+      if {$output eq "NULL"} continue
+      set rest [chain_path $output]
+      if {[llength $rest]} {
+        return [concat [list $iterm] $rest]
       }
     }
   }
-  return ""
+  return {}
+}
+
+# Where the chain is cut for a new flop: at the first pin from which the
+# way to the next scan input serves the chain alone. A buffer that also
+# drives functional loads stays on its net.
+proc chain_cut {net} {
+  set path [chain_path $net]
+  if {![llength $path]} {
+    return ""
+  }
+  set cut [expr {[llength $path] - 1}]
+  for {set index [expr {$cut - 1}]} {$index >= 0} {incr index -1} {
+    set output [[[lindex $path $index] getInst] findITerm Y]
+    if {[llength [[$output getNet] getITerms]] != 2} break
+    set cut $index
+  }
+  return [lindex $path $cut]
 }
 
 # A new flop takes the clock leaf and scan enable of its neighbour, and its
@@ -127,7 +150,7 @@ proc eco_register {name master neighbour data output} {
   attach $inst CLK [[$beside findITerm CLK] getNet]
   attach $inst SE [[$beside findITerm SE] getNet]
   set previous [[$beside findITerm QN] getNet]
-  set hop [chain_hop $previous]
+  set hop [chain_cut $previous]
   if {$hop eq ""} {
     error "eco: no scan chain after $neighbour"
   }
@@ -192,6 +215,8 @@ puts "scan: [join $lengths {, }] flops in the chains"
 
 # OUTPUTS
 write_db $::env(RESULTS_DIR)/e1_edit.odb
+write_verilog $::env(RESULTS_DIR)/e1_edit.v
+write_def $::env(RESULTS_DIR)/e1_edit.def
 set out [open $::env(RESULTS_DIR)/e1_touched_nets.txt w]
 puts $out [join [lsort [dict keys $touched]] "\n"]
 close $out

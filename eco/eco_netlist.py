@@ -411,9 +411,13 @@ def main():
     parser.add_argument("--patched", required=True, help="synthesized netlist of the patched RTL")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--scan-swap", nargs="+", required=True, help="pairs of plain and scan flop masters")
-    parser.add_argument("--out", required=True, help="Tcl file of the edits")
-    parser.add_argument("--report", required=True)
+    parser.add_argument("--out", help="Tcl file of the edits")
+    parser.add_argument("--report")
+    parser.add_argument("--check", action="store_true",
+                        help="compare an edited layout with the patched netlist, and write no edits")
     args = parser.parse_args()
+    if not args.check and not (args.out and args.report):
+        parser.error("--out and --report are needed unless --check is given")
 
     library = liberty_cells(args.liberty)
     functions = {}
@@ -484,6 +488,21 @@ def main():
                 any(leaf.startswith("output:new:") for leaf in patched_sim.support(net)):
             changed.append(key)
 
+    # CHECK
+    # Every register of the patched netlist has its partner in the edited
+    # layout, and every endpoint the same value in every pattern.
+    if args.check:
+        compared = sum(1 for key in patched_ends if not key[0].startswith("new:"))
+        missing = [register_base(i) for i in added]
+        for name in missing:
+            print(f"FAIL eco check: register {name} of the patched netlist is missing")
+        for key in changed:
+            print(f"FAIL eco check: {key[0]} {key[1]} differs from the patched netlist")
+        verdict = "PASS" if not missing and not changed else "FAIL"
+        print(f"eco check: {verdict} ({compared} endpoints compared over {PATTERNS} patterns, "
+              f"{len(missing)} registers missing, {len(changed)} endpoints differ)")
+        return 0 if verdict == "PASS" else 1
+
     # PAIRED NETS
     # Gates and nets of the layout have other names than those of synthesis,
     # so a net of the patched netlist is paired with a net of the layout that
@@ -534,10 +553,8 @@ def main():
         driver = patched.drivers.get(net)
         if driver is None:
             raise ValueError(f"patched net {net} has no driver")
-        if driver[0] == "port":
-            return net
         instance, pin = driver
-        if patched.sequential(instance):
+        if instance != "port" and patched.sequential(instance):
             if instance not in pair:
                 return register_output[net]
             layout_instance = pair[instance]
@@ -556,10 +573,14 @@ def main():
                         return math.inf
                     x, y = places[driver[0]]
                     return abs(x - anchor[0]) + abs(y - anchor[1])
+                # An input port is taken after the buffer that the layout
+                # put on it, where there is one.
                 choice = min(candidates, key=distance)
                 reused[net] = choice
                 new_nets[net] = choice
                 return choice
+        if instance == "port":
+            return net
         # copy the gate
         nonlocal gate_count
         master, pins = patched.cells[instance]
