@@ -106,7 +106,7 @@ early: $(CHECK_DEF)
 
 check-floorplan: $(CHECK_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(CHECK_DEF) --config flow/config.mk \
-		--netlist $(SYNTH_NETLIST) --lef $(SC_LEF) $(ADDITIONAL_LEFS)
+		--netlist $(SYNTH_NETLIST) --lef $(SC_LEF) $(ADDITIONAL_LEFS) $(CHECK_FLOORPLAN_ARGS)
 
 # Each case breaks one target, in the DEF by a sed script or in the settings.
 FLOORPLAN_CASES_DIR = $(BUILD_DIR)/cases

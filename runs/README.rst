@@ -247,4 +247,14 @@ hold is not judged there. Overflow and DRC counts need a routed design.
      - 0 (stock markers only)
      - die 505.5 x 103.7 um, 49,160 cells
      - :doc:`r25_release`
+   * - r26
+     - release 1.2 ECO on the 1.1 database, two sign-off runs without the
+       testbench patch: layout checks pass on the second
+     - +30.3
+     - 0
+     - +3.4
+     - 0
+     - 0 (stock markers only)
+     - 116 cells added, 6 removed, 0 moved
+     - :doc:`r26_first_eco`
 

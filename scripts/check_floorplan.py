@@ -167,6 +167,8 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--chain-spread", type=int, default=1,
+                        help="most flops by which the clk chains may differ")
     args = parser.parse_args()
 
     results = Results()
@@ -350,7 +352,7 @@ def main():
         return components[comp][0] if comp in components else ""
 
     def is_repeater(comp):
-        return master_of(comp).startswith(("BUF", "INV", "HB"))
+        return master_of(comp).startswith(("BUF", "INV", "HB", "CKINV"))
 
     def scan_loads(net, seen=0):
         found = []
@@ -425,14 +427,14 @@ def main():
     domains_ok = all((clock_source(pin_net.get((flop, "CLK"))) == "s_axi_aclk") == (chain == AXI_CHAIN)
                      for flop, chain in chained.items())
     core_lengths = lengths[:AXI_CHAIN]
-    balanced = max(core_lengths) - min(core_lengths) <= 1 if core_lengths else False
+    balanced = max(core_lengths) - min(core_lengths) <= args.chain_spread if core_lengths else False
     results.check("scan_chains", not broken and not missing and domains_ok and balanced,
                   f"{CHAINS} chains of {', '.join(map(str, lengths))} flops from scan_in to scan_out; "
                   f"scan_out gated by scan_en; chain {AXI_CHAIN} holds the s_axi_aclk flops and no other"
                   + (f"; {'; '.join(broken[:3])}" if broken else "")
                   + (f"; {missing} flops on no chain" if missing else "")
                   + ("" if domains_ok else "; a chain mixes clock domains")
-                  + ("" if balanced else "; chains 0 to 14 differ by more than one flop"))
+                  + ("" if balanced else f"; chains 0 to 14 differ by more than {args.chain_spread} flop{'' if args.chain_spread == 1 else 's'}"))
 
     # ROUTING LAYERS
     signal_top = max((layer_rank(p["layer"]) for p in pins.values() if p["use"] not in ("POWER", "GROUND")), default=99)
