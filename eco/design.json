@@ -69,7 +69,8 @@
       "+test=markers",
       "+test=registers",
       "+test=ready_toggle",
-      "+test=frame_sent"
+      "+test=frame_sent",
+      "+test=frame_sent_cuts"
     ],
     "timescale": "1ns/1ps"
   },
