@@ -37,6 +37,20 @@ shapes, edges and order) and the two models to flat timing of the routed
 block at their corners, within 2 % or 2 ps. The sign-off compares the
 committed LEF and models with the ones just built.
 
+Release 1.2
+-----------
+
+Release 1.2 adds ``STATUS.FRAME_SENT`` (see :doc:`interface`) as an ECO on
+the routed layout of release 1.1 (:doc:`eco`). No port, pin, layer or
+outline changes, and the LEF abstract of release 1.1 (``views/dde.lef``)
+serves release 1.2 unchanged, as the ECO's sign-off checks. The routed
+GDS, netlist, SPEF and SDC come from ``build/eco/flow`` in place of
+``build/flow``, and the Liberty models are ``eco/views/dde_ss.lib`` and
+``eco/views/dde_ff.lib``. The clock tree keeps its buffers and places, so
+the insertion delays below hold for both releases. Software that waits for
+a frame's descriptors polls ``STATUS.FRAME_SENT`` and clears it by writing
+1 to bit 1.
+
 Pins
 ----
 

@@ -5,6 +5,7 @@
 ECO_DIR = build/eco
 ECO_SRC = $(ECO_DIR)/src
 ECO_PATCHES = eco/rtl.patch eco/tb.patch
+ECO_RTL_FILES = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' eco/design.json)
 
 .PHONY: eco-src
 
@@ -49,8 +50,10 @@ ECO_EDIT_DB = $(ECO_RESULTS)/e1_edit.odb
 
 # SYNTHESIS OF THE COPY
 # The same synthesis script and settings as the frozen design
+# The file list is given on the command line, because this make exports the
+# main design's list to the make below.
 eco-synth: $(ECO_SRC)/patched
-	$(MAKE) --no-print-directory synth BUILD_DIR=$(ECO_FLOW) DESIGN_JSON=eco/design.json
+	$(MAKE) --no-print-directory synth BUILD_DIR=$(ECO_FLOW) DESIGN_JSON=eco/design.json RTL_FILES="$(ECO_RTL_FILES)"
 
 $(ECO_SYNTH): eco-synth ;
 
@@ -78,7 +81,8 @@ $(ECO_EDIT_DB): export ECO_EDITS := $(ECO_EDITS)
 $(ECO_EDIT_DB): $(ECO_EDITS) $(ECO_START_DB) eco/eco_edit.tcl
 	$(call run_layout_at,eco/eco_edit.tcl,e1_edit,$(ECO_FLOW))
 	grep '^eco:\|^scan:' $(ECO_FLOW)/logs/e1_edit.log
-	$(call eco_check,$(ECO_RESULTS)/e1_edit.v,$(ECO_RESULTS)/e1_edit.def) | tee $(ECO_REPORTS)/e1_check.rpt
+	$(call eco_check,$(ECO_RESULTS)/e1_edit.v,$(ECO_RESULTS)/e1_edit.def) > $(ECO_REPORTS)/e1_check.rpt; \
+	status=$$?; cat $(ECO_REPORTS)/e1_check.rpt; exit $$status
 
 # CHECK OF AN EDITED NETLIST
 # Every endpoint of the edited layout against the patched netlist, by
@@ -145,7 +149,7 @@ eco-views-commit: eco-views
 # and ends undecided, so it is not run here.
 eco-equivalence: $(ECO_SYNTH)
 	$(MAKE) --no-print-directory equivalence BUILD_DIR=$(ECO_FLOW) DESIGN_JSON=eco/design.json \
-		CHECK_NETLIST=$(abspath $(ECO_SYNTH))
+		RTL_FILES="$(ECO_RTL_FILES)" CHECK_NETLIST=$(abspath $(ECO_SYNTH))
 
 # The whole ECO, from the patches to the GDS and views
 eco: eco-gds eco-views
@@ -156,7 +160,6 @@ eco: eco-gds eco-views
 # the target fails if any of them failed.
 ECO_SIGNOFF_OUT = build/signoff/dde_eco
 ECO_CHECKS_DIR = $(ECO_DIR)/checks
-ECO_RTL_FILES = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' eco/design.json)
 ECO_CHECK_NETLIST = $(abspath $(ECO_FINAL_NETLIST))
 ECO_CHECK_DEF = $(abspath $(ECO_FINAL_DEF))
 
@@ -164,12 +167,28 @@ ECO_CHECK_DEF = $(abspath $(ECO_FINAL_DEF))
 # chains may differ by one flop more for each of the 24.
 ECO_CHAIN_SPREAD = 25
 
-.PHONY: eco-signoff
+.PHONY: eco-signoff eco-check-cases
+
+# Each case changes the edited netlist by a sed script, and the check must
+# then fail.
+ECO_CASES_DIR = $(ECO_DIR)/cases
+eco-check-cases: $(ECO_EDIT_DB)
+	@mkdir -p $(ECO_CASES_DIR)
+	@for case in tests/cases/eco_check_*.sed; do \
+	  sed -f $$case $(ECO_RESULTS)/e1_edit.v > $(ECO_CASES_DIR)/case.v; \
+	  if cmp -s $(ECO_RESULTS)/e1_edit.v $(ECO_CASES_DIR)/case.v; then echo "$$case: changes nothing"; exit 1; fi; \
+	  if $(call eco_check,$(ECO_CASES_DIR)/case.v,$(ECO_RESULTS)/e1_edit.def) > $(ECO_CASES_DIR)/case.log 2>&1; then \
+	    echo "$$case: passed, but must fail"; exit 1; \
+	  elif ! grep -q '^eco check: FAIL' $(ECO_CASES_DIR)/case.log; then \
+	    tail -5 $(ECO_CASES_DIR)/case.log; echo "$$case: did not run"; exit 1; \
+	  else echo "$$case: fails as it must: $$(grep -m1 '^FAIL' $(ECO_CASES_DIR)/case.log)"; fi; \
+	done
 
 eco-signoff: eco
 	@status=0; \
 	signoff run signoff/dde_eco.toml -j $(THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
+	$(MAKE) --no-print-directory eco-check-cases || status=1; \
 	$(MAKE) --no-print-directory xcheck NETLIST=$(ECO_CHECK_NETLIST) CHECKS_DIR=$(ECO_CHECKS_DIR) \
 		XCHECK_RTL="$(ECO_RTL_FILES)" || status=1; \
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO_CHECK_NETLIST) CHECKS_DIR=$(ECO_CHECKS_DIR) || status=1; \

@@ -503,6 +503,9 @@ def main():
               f"{len(missing)} registers missing, {len(changed)} endpoints differ)")
         return 0 if verdict == "PASS" else 1
 
+    if not added and not changed:
+        raise ValueError("the patched netlist adds and changes no register: nothing to edit")
+
     # PAIRED NETS
     # Gates and nets of the layout have other names than those of synthesis,
     # so a net of the patched netlist is paired with a net of the layout that
