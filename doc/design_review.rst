@@ -6,7 +6,10 @@ requirements alone, by working concrete cases through it. A second review
 of the plan added three cases (R-1 to R-3). The clock plan of release 1.1
 was reviewed twice in the same way: first as a tree designed by hand (C-1
 to C-5), then as built, with gate copies by region under the tree
-builder's tree and chains stitched along it (C-6 to C-10). Every finding
+builder's tree and chains stitched along it (C-6 to C-10). The change of
+release 1.2, ``STATUS.FRAME_SENT``, was reviewed before its patch was
+written, against the requirements, the plan and the change alone (E-1 to
+E-16). Every finding
 below changed the
 plan or the specification, or states why it did not, and names the test or
 run that covers it. Test names are bench runs (``+test=...`` of
@@ -220,3 +223,129 @@ r25 the release run.
      - The specification and the flow settings state the exception. The
        SLVT share is 2.2 % against 32 %.
      - ``make slvt-share`` in r24
+   * - E-1
+     - An AXI reset acts at the bit, and the event reaches it six or seven
+       ``clk`` edges after the take. A last beat taken at ``clk`` edge 115,
+       inside a reset sampled low up to edge 120 and high at 122, set the
+       bit at 122, while the interface said a beat taken in the reset sets
+       nothing.
+     - serious
+     - The interface states the rule at the setting edge: the bit is set
+       there unless that edge samples ``s_axi_aresetn`` low.
+     - ``+test=frame_sent_cuts`` (a last beat taken inside an AXI reset),
+       ``+test=frame_sent_resets`` (beats at several offsets before the
+       reset ends)
+   * - E-2
+     - A marker error right after a frame's last pixel (a frame start that
+       fails its check, or an error on the next frame's second pixel) had
+       no stated outcome for the frame still in its flush.
+     - moderate
+     - The specification states that an abort mark acts only between
+       strips or while a strip takes pixels, so the finished frame's flush
+       runs in full and its last descriptor sets the bit; a row in the
+       interface.
+     - ``+test=frame_sent_resets``
+   * - E-3
+     - "Once ``FRAME_SENT`` reads set, ``DESCRIPTORS`` counts the last
+       descriptor" is false after a core reset, which clears the counter
+       and keeps the bit.
+     - moderate
+     - The interface qualifies the sentence.
+     - ``+test=frame_sent`` (the counter at the first edge that reads the
+       bit set), ``+test=frame_sent_resets`` (a core reset after the set)
+   * - E-4
+     - With ``HEIGHT`` 18, outside its range, no descriptor is emitted and
+       the bit never sets, which the documents did not say.
+     - moderate
+     - ``FRAME_SENT`` is free outside the register ranges (specification
+       and interface).
+     - ``+test=frame_sent_resets`` (an out-of-range frame, then an
+       in-range one)
+   * - E-5
+     - The cycle counts held only under one reading of the plan: the take
+       registered in the east, a hold register in the west on the core
+       reset, and the event taken as the station's valid bit with its data
+       bit. Without the valid bit, a station's stale data bit would set the
+       bit again after a clear.
+     - minor
+     - The specification lists the registers from the take to the bit,
+       edge by edge.
+     - ``+test=frame_sent`` (setting edge at both phases),
+       ``+test=frame_sent_resets`` (a clear with no further frame)
+   * - E-6
+     - "A read at the setting edge returns it clear" is wrong when the bit
+       was already set by an earlier frame.
+     - minor
+     - The interface says the value from before the set.
+     - ``+test=frame_sent`` (clear one edge before the set, and two frames
+       without a clear)
+   * - E-7
+     - ``FRAMES`` was said to step ten rows before the last descriptor
+       (about one strip row and the lanes' latency, 641 cycles at
+       ``W`` = 64), and the next frame's slots were said to run while the
+       last descriptors are in the lanes, which the flush assertion rules
+       out.
+     - minor
+     - Both sentences corrected.
+     - flush assertion in every run; ``+test=frame_sent``
+   * - E-8
+     - The wire counts at the centre's west edge (261) and the widths of the
+       beat-sent rows ignored the new bits.
+     - minor
+     - 262 wires, and the shared station's 2 + 1 bits, in the bus plan.
+     - bus report, r26 and r27
+   * - E-9
+     - Next frame entering while the previous frame's last descriptors are
+       still in the engine, with the geometry changed between them: found
+       sound, because the frame-end bit rides with its tag.
+     - none
+     - 
+     - ``+test=frame_sent`` (last beats held at the port while the next
+       frame enters, 64 x 20 and 144 x 24 both ways)
+   * - E-10
+     - Marker error in the last strip, early or on its last pixel, and on
+       its first pixel: sound, because the frame-end gather comes after the
+       strip's last pixel.
+     - none
+     - 
+     - ``+test=frame_sent_cuts``; model test
+       ``test_broken_last_strip_sends_no_frame_end``
+   * - E-11
+     - Frame start where none is expected, in the middle of a frame and in
+       its last strip: sound, the cut frame sends no frame end and the new
+       one does.
+     - none
+     - 
+     - ``+test=frame_sent_cuts``
+   * - E-12
+     - Core reset alone in mid-frame, and while a frame's last beat waits:
+       sound; a reset within the six edges after the take is free.
+     - none
+     - 
+     - ``+test=frame_sent_cuts``
+   * - E-13
+     - AXI reset alone in mid-frame, with an access in the first cycle
+       after it: sound, the core finishes on its own copy.
+     - none
+     - 
+     - ``+test=frame_sent_cuts``
+   * - E-14
+     - A read and a write of 1 in the setting cycle, with byte strobes: set
+       wins, and each bit clears alone.
+     - none
+     - 
+     - ``+test=frame_sent``
+   * - E-15
+     - The event's way from the output FIFO in the east to the registers in
+       the west against the 842 ps stage: the longest hop of the counter
+       events is 107.5 um, about 300 ps with the flops, on the planned
+       stations.
+     - none
+     - 
+     - bus report (counter events +512.5 ps, r26); sign-off slack
+   * - E-16
+     - Back-to-back frames: two frame ends are at least 28 descriptors
+       apart, so the two-cycle hold never merges two events.
+     - none
+     - 
+     - ``+test=frame_sent`` (nine frames in one stream)
