@@ -232,9 +232,9 @@ r25 the release run.
      - serious
      - The interface states the rule at the setting edge: the bit is set
        there unless that edge samples ``s_axi_aresetn`` low.
-     - ``+test=frame_sent_cuts`` (a last beat taken inside an AXI reset),
-       ``+test=frame_sent_resets`` (beats at several offsets before the
-       reset ends)
+     - ``+test=frame_sent_cuts`` (a last beat taken inside an AXI reset,
+       nothing set). Beats at offsets just before the reset ends are not
+       run yet
    * - E-2
      - A marker error right after a frame's last pixel (a frame start that
        fails its check, or an error on the next frame's second pixel) had
@@ -244,7 +244,9 @@ r25 the release run.
        strips or while a strip takes pixels, so the finished frame's flush
        runs in full and its last descriptor sets the bit; a row in the
        interface.
-     - ``+test=frame_sent_resets``
+     - not run yet for a frame's last strip. The controller's rule rests
+       on ``+test=markers``, whose abort mark arrives while the previous
+       strip flushes
    * - E-3
      - "Once ``FRAME_SENT`` reads set, ``DESCRIPTORS`` counts the last
        descriptor" is false after a core reset, which clears the counter
@@ -252,15 +254,15 @@ r25 the release run.
      - moderate
      - The interface qualifies the sentence.
      - ``+test=frame_sent`` (the counter at the first edge that reads the
-       bit set), ``+test=frame_sent_resets`` (a core reset after the set)
+       bit set), ``+test=frame_sent_cuts`` (the bit kept over a core
+       reset), ``+test=core_reset`` (the counter cleared)
    * - E-4
      - With ``HEIGHT`` 18, outside its range, no descriptor is emitted and
        the bit never sets, which the documents did not say.
      - moderate
      - ``FRAME_SENT`` is free outside the register ranges (specification
        and interface).
-     - ``+test=frame_sent_resets`` (an out-of-range frame, then an
-       in-range one)
+     - no test, since the outcome is free
    * - E-5
      - The cycle counts held only under one reading of the plan: the take
        registered in the east, a hold register in the west on the core
@@ -270,15 +272,15 @@ r25 the release run.
      - minor
      - The specification lists the registers from the take to the bit,
        edge by edge.
-     - ``+test=frame_sent`` (setting edge at both phases),
-       ``+test=frame_sent_resets`` (a clear with no further frame)
+     - ``+test=frame_sent`` (setting edge at both phases, and every later
+       read of the bit against the model after each clear)
    * - E-6
      - "A read at the setting edge returns it clear" is wrong when the bit
        was already set by an earlier frame.
      - minor
      - The interface says the value from before the set.
-     - ``+test=frame_sent`` (clear one edge before the set, and two frames
-       without a clear)
+     - ``+test=frame_sent`` (a clear one edge before the set). A read at
+       the setting edge with the bit still set is not run yet
    * - E-7
      - ``FRAMES`` was said to step ten rows before the last descriptor
        (about one strip row and the lanes' latency, 641 cycles at

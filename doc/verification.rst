@@ -26,7 +26,7 @@ What runs
        their bound), register block, output FIFO, input unit, cell
        wrappers; slice, gather and lanes at 16 and 8 lanes
    * - testbench
-     - ``tb/dde_tb.sv``, ten runs
+     - ``tb/dde_tb.sv``, ten runs (twelve from release 1.2, see below)
      - every beat and tag of the workload, gaps and stalls, idle flush,
        strip width 128, each reset alone, marker errors, registers and
        collisions, ``desc_ready`` toggling; pixel rate
@@ -162,6 +162,64 @@ project, and each must fail a check that passes without it:
        stay correct, so that assertion is the only guard.
    * - the descriptor station moved 50 um east in the routed DEF
      - the bus report
+
+Release 1.2
+-----------
+
+The ECO's configuration (``signoff/dde_eco.toml``) runs the sign-off on
+the patched copy: the testbench with ``eco/tb.patch``, which keeps every
+run of release 1.1 and adds the frame-sent runs, on the patched RTL, its
+netlists and the ECO's layout. The testbench patch was written from
+:doc:`interface` by someone other than the author of the RTL patch. It
+models ``STATUS.FRAME_SENT`` cycle by cycle and compares every ``STATUS``
+read of every run with the model at the edge that took the read address.
+The new runs hold a frame's last beat at the port while the next frame
+enters, release it at either phase of ``s_axi_aclk``, and place reads,
+clears and resets at the edges that :doc:`interface` names:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it shows
+   * - ``+test=frame_sent``
+     - the read latency at both phases, no set before the last beat,
+       ``DESCRIPTORS`` at the first edge that reads the bit set, a clear
+       at, before and after the setting edge, byte strobes, the next frame
+       entering with the geometry changed both ways, a frame end taken
+       without a hold
+   * - ``+test=frame_sent_cuts``
+     - a marker error on the last pixel of a frame, a frame start in the
+       last strip, each bit cleared alone, a core reset in mid-frame and
+       while a last beat waits, an AXI reset in mid-frame with an access in
+       the first cycle after it, a last beat taken inside an AXI reset
+
+On the RTL of release 1.1 every run that completes a frame fails. The
+author of the testbench patch also wrote a version of the change of their
+own and ran 17 variants of it, each with one behaviour off by a cycle or a
+rule (set early or late, clear winning, either bit clearing the other,
+strobes ignored, the AXI reset keeping the bit, the core reset clearing
+it, a set at every strip end or at the first beat, the next frame's
+geometry, ``DESCRIPTORS`` late, an event kept over an AXI reset). The
+bench caught every one. The coverage of the patched RTL is 811 of 811
+lines and 346 of 347 branches, and the mutants 26 of 30 and 18 of 20, the
+same six survivors as in release 1.1 and none in the new logic.
+
+The ECO adds two own checks. ``eco check`` simulates the edited netlist
+against the patched netlist of synthesis on 4,096 patterns after the
+edit; on the first ECO's netlist, which fed a station with the wrong bit,
+it failed, and ``make eco-check-cases`` fails it again on a netlist with
+one inverter made a buffer. ``make eco-equivalence`` proves the patched
+netlist of synthesis equal to the patched RTL, and the sign-off's own
+``equiv`` proves the routed ECO netlist equal to that netlist.
+
+Weaknesses of the frame-sent tests: exact timing is checked mostly on
+last beats that the sink held and released in one cycle, and only one
+frame end that the sink took at once is checked at its edge. Only strip
+width 64 is run with data checks, at one seed, with fixed cut positions.
+Reads pause from about 100 pixels before to 32 cycles after each marker
+error. The variants show what the checks catch in a version of the change
+written for the test, not how the real patch could fail.
 
 What the sign-off left estimated
 --------------------------------

@@ -257,4 +257,24 @@ hold is not judged there. Overflow and DRC counts need a routed design.
      - 0 (stock markers only)
      - 116 cells added, 6 removed, 0 moved
      - :doc:`r26_first_eco`
+   * - r27
+     - clean rebuild of 1.1 (SIGNOFF PASS), then the ECO: first pass
+       synthesized the frozen RTL; after the fix all but record pass
+     - +30.3
+     - 0
+     - +3.4
+     - 0
+     - 0 (stock markers only)
+     - 116 cells added, 6 removed, 0 moved
+     - :doc:`r27_eco_clean_base`
+   * - r28
+     - release 1.2, recorded clean rebuild: SIGNOFF PASS at both levels,
+       every own check passing
+     - +30.3
+     - 0
+     - +3.4
+     - 0
+     - 0 (stock markers only)
+     - 116 cells added, 6 removed, 0 moved; 49,270 cells
+     - :doc:`r28_recorded_signoff`
 
