@@ -68,7 +68,9 @@
       "+test=axi_reset",
       "+test=markers",
       "+test=registers",
-      "+test=ready_toggle"
+      "+test=ready_toggle",
+      "+test=frame_sent",
+      "+test=frame_sent_cuts"
     ],
     "timescale": "1ns/1ps"
   },

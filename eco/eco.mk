@@ -1,11 +1,14 @@
-# ECO, RELEASE 1.2
-# The frozen design of release 1.1 is built by the main flow as it is. The
-# patches in eco/ change a copy of its RTL and testbench, which the steps
-# below synthesize and put into the routed 1.1 database.
+# ECO
+# The frozen design is built by the main flow as it is. A change brings
+# its patches to the RTL and the testbench, its design file and its sign-off
+# configuration, which the steps below apply to a copy, synthesize and put
+# into the routed database.
 ECO_DIR = build/eco
 ECO_SRC = $(ECO_DIR)/src
 ECO_PATCHES = eco/rtl.patch eco/tb.patch
-ECO_RTL_FILES = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' eco/design.json)
+ECO_DESIGN_JSON = eco/design.json
+ECO_CONFIG = signoff/dde_eco.toml
+ECO_RTL_FILES = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN_JSON))
 
 .PHONY: eco-src
 
@@ -16,7 +19,10 @@ ifeq ($(BUILD_DIR),build/flow)
 # PATCHED COPY
 eco-src: $(ECO_SRC)/patched
 
-$(ECO_SRC)/patched: $(ECO_PATCHES) $(wildcard rtl/*.sv) tb/dde_tb.sv
+$(ECO_PATCHES) $(ECO_DESIGN_JSON) $(ECO_CONFIG):
+	@echo "eco: no change to make, $@ is missing"; exit 1
+
+$(ECO_SRC)/patched: $(ECO_PATCHES) $(ECO_DESIGN_JSON) $(wildcard rtl/*.sv) tb/dde_tb.sv
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb $(ECO_SRC)/
@@ -26,7 +32,7 @@ $(ECO_SRC)/patched: $(ECO_PATCHES) $(wildcard rtl/*.sv) tb/dde_tb.sv
 	touch $@
 
 # THE FROZEN DATABASE
-# The routed database of release 1.1 and its netlist and DEF, built by the
+# The routed database of the base release and its netlist and DEF, built by the
 # main flow. They are named by their absolute paths, so that make takes them
 # as plain files and never runs the main flow's stages from here: make
 # signoff builds them first.
@@ -37,7 +43,7 @@ ECO_START_DEF = $(ECO_BASE)/6_final.def
 
 # The DEF has the same rule in flow/views.mk.
 $(ECO_START_DB) $(ECO_START_NETLIST):
-	@echo "eco: no routed layout of release 1.1 at $@"; exit 1
+	@echo "eco: no routed base layout at $@"; exit 1
 
 ECO_FLOW = $(ECO_DIR)/flow
 ECO_RESULTS = $(ECO_FLOW)/results
@@ -53,7 +59,7 @@ ECO_EDIT_DB = $(ECO_RESULTS)/e1_edit.odb
 # The file list is given on the command line, because this make exports the
 # main design's list to the make below.
 eco-synth: $(ECO_SRC)/patched
-	$(MAKE) --no-print-directory synth BUILD_DIR=$(ECO_FLOW) DESIGN_JSON=eco/design.json RTL_FILES="$(ECO_RTL_FILES)"
+	$(MAKE) --no-print-directory synth BUILD_DIR=$(ECO_FLOW) DESIGN_JSON=$(ECO_DESIGN_JSON) RTL_FILES="$(ECO_RTL_FILES)"
 
 $(ECO_SYNTH): eco-synth ;
 
@@ -131,9 +137,9 @@ $(ECO_FINAL_GDS): $(ECO_FINAL_DEF) flow/merge_gds.py
 	tail -3 $(ECO_FLOW)/logs/6_gds.log
 
 # HAND-OFF VIEWS
-# The main flow's rules on the ECO's folder. Release 1.2 keeps its timing
-# views in eco/views, beside those of release 1.1 in views/. Its abstract is
-# that of release 1.1, which the sign-off compares with the one built here.
+# The main flow's rules on the ECO's folder. The ECO keeps its timing views
+# in eco/views, beside those of the base release in views/. Its abstract is
+# the base release's, which the sign-off compares with the one built here.
 eco-views: $(ECO_FINAL_DB)
 	$(MAKE) --no-print-directory views BUILD_DIR=$(ECO_FLOW)
 
@@ -148,7 +154,7 @@ eco-views-commit: eco-views
 # the proof finds no relation between the registers of the two designs
 # and ends undecided, so it is not run here.
 eco-equivalence: $(ECO_SYNTH)
-	$(MAKE) --no-print-directory equivalence BUILD_DIR=$(ECO_FLOW) DESIGN_JSON=eco/design.json \
+	$(MAKE) --no-print-directory equivalence BUILD_DIR=$(ECO_FLOW) DESIGN_JSON=$(ECO_DESIGN_JSON) \
 		RTL_FILES="$(ECO_RTL_FILES)" CHECK_NETLIST=$(abspath $(ECO_SYNTH))
 
 # The whole ECO, from the patches to the GDS and views
@@ -163,9 +169,9 @@ ECO_CHECKS_DIR = $(ECO_DIR)/checks
 ECO_CHECK_NETLIST = $(abspath $(ECO_FINAL_NETLIST))
 ECO_CHECK_DEF = $(abspath $(ECO_FINAL_DEF))
 
-# The new registers join the chains where the tree puts them, so the clk
-# chains may differ by one flop more for each of the 24.
-ECO_CHAIN_SPREAD = 25
+# New registers join the chains where the tree puts them, so the clk chains
+# may differ by one flop more for each of them.
+ECO_CHAIN_SPREAD ?= 25
 
 .PHONY: eco-signoff eco-check-cases
 
@@ -184,9 +190,9 @@ eco-check-cases: $(ECO_EDIT_DB)
 	  else echo "$$case: fails as it must: $$(grep -m1 '^FAIL' $(ECO_CASES_DIR)/case.log)"; fi; \
 	done
 
-eco-signoff: eco
+eco-signoff: $(ECO_CONFIG) eco
 	@status=0; \
-	signoff run signoff/dde_eco.toml -j $(THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(ECO_CONFIG) -j $(THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
 	$(MAKE) --no-print-directory eco-check-cases || status=1; \
 	$(MAKE) --no-print-directory xcheck NETLIST=$(ECO_CHECK_NETLIST) CHECKS_DIR=$(ECO_CHECKS_DIR) \

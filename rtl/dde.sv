@@ -182,6 +182,7 @@ module dde #(
   logic        marker_error;
   logic        frame_done;
   logic        descriptor_done;
+  logic        frame_sent;
   logic [10:0] cfg_frame_width;
   logic [9:0]  cfg_frame_height;
   logic [8:0]  cfg_strip_width;
@@ -213,6 +214,7 @@ module dde #(
     .marker_error     (marker_error),
     .frame_done       (frame_done),
     .descriptor_done  (descriptor_done),
+    .frame_sent       (frame_sent),
     .cfg_frame_width  (cfg_frame_width),
     .cfg_frame_height (cfg_frame_height),
     .cfg_strip_width  (cfg_strip_width),
@@ -308,7 +310,7 @@ module dde #(
   logic        gather_valid;
   logic [7:0]  gather_column;
   logic        issue_valid;
-  logic [20:0] issue_tag;
+  logic [21:0] issue_tag;       // frame end, column, row
   logic        final_ready;
   logic        final_go;
   logic [15:0] clip;
@@ -571,7 +573,7 @@ module dde #(
   logic               beat_valid;
   logic [127:0]       beat_data;
   logic               beat_last;
-  logic [20:0]        beat_tag;
+  logic [21:0]        beat_tag;
 
   dde_gather #(.LANES(LANES)) u_gather (
     .clk        (clk),
@@ -605,21 +607,23 @@ module dde #(
   logic         fifo_valid;
   logic [127:0] fifo_data;
   logic         fifo_last;
-  logic [20:0]  fifo_tag;
+  logic [21:0]  fifo_tag;
 
-  dde_station #(.WIDTH(150)) u_desc_st1 (
+  // The frame end bit goes on top, so the bits of release 1.1 keep their places.
+  dde_station #(.WIDTH(151)) u_desc_st1 (
     .clk       (clk),
     .rst       (rst_east),
     .test_mode (test_mode),
     .in_valid  (beat_valid),
-    .in_data   ({beat_last, beat_tag, beat_data}),
+    .in_data   ({beat_tag[21], beat_last, beat_tag[20:0], beat_data}),
     .out_valid (fifo_valid),
-    .out_data  ({fifo_last, fifo_tag, fifo_data})
+    .out_data  ({fifo_tag[21], fifo_last, fifo_tag[20:0], fifo_data})
   );
 
   // OUTPUT
   logic beat_sent;
   logic descriptor_sent;
+  logic frame_end_sent;
 
   dde_output #(.DEPTH(OUT_DEPTH)) u_output (
     .clk             (clk),
@@ -636,56 +640,59 @@ module dde #(
     .desc_x          (desc_x),
     .desc_y          (desc_y),
     .beat_sent       (beat_sent),
-    .descriptor_sent (descriptor_sent)
+    .descriptor_sent (descriptor_sent),
+    .frame_sent      (frame_end_sent)
   );
 
   // BEAT SENT AND COUNTER EVENT BUSES
   // The beat-sent station in the centre is also the first of the four counter event stations.
-  logic sent_last;
-  logic count_valid [2:4];
-  logic count_last [2:4];
+  // Event bit 0 is a descriptor sent, bit 1 a frame sent.
+  logic [1:0] sent_event;
+  logic       count_valid [2:4];
+  logic [1:0] count_event [2:4];
 
-  dde_station #(.WIDTH(1)) u_sent_st1 (
+  dde_station #(.WIDTH(2)) u_sent_st1 (
     .clk       (clk),
     .rst       (rst_centre),
     .test_mode (test_mode),
     .in_valid  (beat_sent),
-    .in_data   (descriptor_sent),
+    .in_data   ({frame_end_sent, descriptor_sent}),
     .out_valid (control_beat_sent),
-    .out_data  (sent_last)
+    .out_data  (sent_event)
   );
 
-  dde_station #(.WIDTH(1)) u_count_st2 (
+  dde_station #(.WIDTH(2)) u_count_st2 (
     .clk       (clk),
     .rst       (rst_slices_west),
     .test_mode (test_mode),
     .in_valid  (control_beat_sent),
-    .in_data   (sent_last),
+    .in_data   (sent_event),
     .out_valid (count_valid[2]),
-    .out_data  (count_last[2])
+    .out_data  (count_event[2])
   );
 
-  dde_station #(.WIDTH(1)) u_count_st3 (
+  dde_station #(.WIDTH(2)) u_count_st3 (
     .clk       (clk),
     .rst       (rst_slices_west),
     .test_mode (test_mode),
     .in_valid  (count_valid[2]),
-    .in_data   (count_last[2]),
+    .in_data   (count_event[2]),
     .out_valid (count_valid[3]),
-    .out_data  (count_last[3])
+    .out_data  (count_event[3])
   );
 
-  dde_station #(.WIDTH(1)) u_count_st4 (
+  dde_station #(.WIDTH(2)) u_count_st4 (
     .clk       (clk),
     .rst       (rst_west),
     .test_mode (test_mode),
     .in_valid  (count_valid[3]),
-    .in_data   (count_last[3]),
+    .in_data   (count_event[3]),
     .out_valid (count_valid[4]),
-    .out_data  (count_last[4])
+    .out_data  (count_event[4])
   );
 
-  assign descriptor_done = count_valid[4] & count_last[4];
+  assign descriptor_done = count_valid[4] & count_event[4][0];
+  assign frame_sent = count_valid[4] & count_event[4][1];
 
   // WARP GRID
   dde_feedthrough u_feedthrough (

@@ -25,6 +25,7 @@ module dde_axi_regs (
   input  logic        marker_error,
   input  logic        frame_done,
   input  logic        descriptor_done,
+  input  logic        frame_sent,
   output logic [10:0] cfg_frame_width,
   output logic [9:0]  cfg_frame_height,
   output logic [8:0]  cfg_strip_width,
@@ -218,6 +219,33 @@ module dde_axi_regs (
       marker_status <= marker_stretched | (marker_status & ~status_clear);
   end
 
+  // FRAME SENT STATUS
+  logic frame_delayed;
+  logic frame_stretched;
+  logic frame_status;
+  logic frame_clear;
+
+  // Held for two clk cycles like the marker error.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_delayed <= 1'b0;
+      frame_stretched <= 1'b0;
+    end
+    else begin
+      frame_delayed <= frame_sent;
+      frame_stretched <= frame_sent | frame_delayed;
+    end
+  end
+
+  assign frame_clear = write_now & write_target[TARGET_STATUS] & write_strobe[0] & write_data[1];
+
+  always_ff @(posedge s_axi_aclk) begin
+    if (axi_reset)
+      frame_status <= 1'b0;
+    else
+      frame_status <= frame_stretched | (frame_status & ~frame_clear);
+  end
+
   // CORE COUNTERS
   logic [15:0] marker_errors;
   logic [31:0] descriptors;
@@ -286,7 +314,7 @@ module dde_axi_regs (
       ADDR_FRAME_SIZE:    read_value = {6'd0, cfg_frame_height, 5'd0, cfg_frame_width};
       ADDR_STRIP_WIDTH:   read_value = {23'd0, cfg_strip_width};
       ADDR_CLIP_LEVEL:    read_value = {16'd0, cfg_clip};
-      ADDR_STATUS:        read_value = {31'd0, marker_status};
+      ADDR_STATUS:        read_value = {30'd0, frame_status, marker_status};
       ADDR_MARKER_ERRORS: read_value = {16'd0, marker_errors};
       ADDR_DESCRIPTORS:   read_value = descriptors;
       ADDR_FRAMES:        read_value = {16'd0, frames};

@@ -9,13 +9,13 @@ module dde_lanes #(
   input  logic               in_valid,
   input  logic [LANES*9-1:0] in_data,
   input  logic               issue_valid,
-  input  logic [20:0]        issue_tag,
+  input  logic [21:0]        issue_tag,
   output logic               final_ready,
   input  logic               final_go,
   output logic               beat_valid,
   output logic [127:0]       beat_data,
   output logic               beat_last,
-  output logic [20:0]        beat_tag,
+  output logic [21:0]        beat_tag,
   output logic               idle
 );
 
@@ -330,7 +330,7 @@ module dde_lanes #(
   assign final_ready = (ready_count != 3'd0) | scale_valid;
 
   // TAG QUEUE
-  logic [20:0] tag_slot [SPAN];
+  logic [21:0] tag_slot [SPAN];
   logic [2:0]  tag_write;
   logic [2:0]  tag_read;
   logic [2:0]  tag_count;
@@ -351,7 +351,7 @@ module dde_lanes #(
 
   for (genvar k = 0; k < TAG_DEPTH; k++) begin : tags
     logic        slot_clk;
-    logic [20:0] tag;
+    logic [21:0] tag;
 
     dde_clock_gate slot_gate (
       .clk         (clk),
@@ -388,7 +388,7 @@ module dde_lanes #(
   logic [3:0]       final_index;
   logic             start_clk;
   logic [22:0]      final_scale;
-  logic [20:0]      final_tag;
+  logic [21:0]      final_tag;
   logic             final_clk;
   logic             quantize_valid;
   logic [3:0]       quantize_index;

@@ -8,7 +8,7 @@ module dde_output #(
   input  logic         beat_valid,
   input  logic [127:0] beat_data,
   input  logic         beat_last,
-  input  logic [20:0]  beat_tag,
+  input  logic [21:0]  beat_tag,        // frame end, column, row
   output logic         desc_valid,
   input  logic         desc_ready,
   output logic [127:0] desc_data,
@@ -16,7 +16,8 @@ module dde_output #(
   output logic [10:0]  desc_x,
   output logic [9:0]   desc_y,
   output logic         beat_sent,
-  output logic         descriptor_sent
+  output logic         descriptor_sent,
+  output logic         frame_sent
 );
 
   // Descriptors arrive whole and the pointers start at entry 0, so every
@@ -79,9 +80,9 @@ module dde_output #(
 
   // STORAGE
   logic [127:0] entry_selected [DEPTH];   // zero unless at the read pointer
-  logic [20:0]  group_tag [GROUPS];
+  logic [21:0]  group_tag [GROUPS];
   logic [127:0] head_data;
-  logic [20:0]  head_tag;
+  logic [21:0]  head_tag;
   logic         head_last;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -104,7 +105,7 @@ module dde_output #(
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     logic        group_clk;
-    logic [20:0] stored;
+    logic [21:0] stored;
 
     dde_clock_gate group_gate (
       .clk         (clk),
@@ -132,7 +133,7 @@ module dde_output #(
   always_comb begin
     head_tag = '0;
     for (int g = 0; g < GROUPS; g++) begin
-      head_tag = head_tag | (group_tag[g] & {21{|read_entry[BEATS*g +: BEATS]}});
+      head_tag = head_tag | (group_tag[g] & {22{|read_entry[BEATS*g +: BEATS]}});
     end
   end
 
@@ -141,6 +142,7 @@ module dde_output #(
   // PORT REGISTERS
   logic port_clk;
   logic taken;
+  logic desc_frame_end;
 
   dde_clock_gate port_gate (
     .clk         (clk),
@@ -153,6 +155,7 @@ module dde_output #(
     desc_data <= head_data;
     desc_x <= head_tag[20:10];
     desc_y <= head_tag[9:0];
+    desc_frame_end <= head_tag[21];
   end
 
   // The read pointer is still unknown at the edge that resets it.
@@ -170,22 +173,24 @@ module dde_output #(
       desc_valid <= 1'b0;
       beat_sent <= 1'b0;
       descriptor_sent <= 1'b0;
+      frame_sent <= 1'b0;
     end
     else begin
       desc_valid <= head_valid | (desc_valid & ~desc_ready);
       beat_sent <= taken;
       descriptor_sent <= taken & desc_last;
+      frame_sent <= taken & desc_last & desc_frame_end;
     end
   end
 
   // ASSERTIONS
-  logic [20:0]      write_group_tag;
+  logic [21:0]      write_group_tag;
   logic [DEPTH-1:0] write_group;
 
   always_comb begin
     write_group_tag = '0;
     for (int g = 0; g < GROUPS; g++) begin
-      write_group_tag = write_group_tag | (group_tag[g] & {21{|write_entry[BEATS*g +: BEATS]}});
+      write_group_tag = write_group_tag | (group_tag[g] & {22{|write_entry[BEATS*g +: BEATS]}});
       write_group[BEATS*g +: BEATS] = {BEATS{|write_entry[BEATS*g +: BEATS]}};
     end
   end

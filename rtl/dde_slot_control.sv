@@ -21,7 +21,7 @@ module dde_slot_control #(
   output logic        gather_valid,
   output logic [7:0]  gather_column,
   output logic        issue_valid,
-  output logic [20:0] issue_tag,
+  output logic [21:0] issue_tag,       // frame end, column, row
   output logic        final_go,
   output logic [15:0] clip
 );
@@ -264,6 +264,8 @@ module dde_slot_control #(
   logic signed [10:0] row_last;
   logic [7:0]         column_ahead;
   logic [10:0]        tag_column;
+  logic               last_strip;
+  logic               frame_end;
 
   // A strip's first slot carries item -(10 W + 14), so the counters start at the second slot's item.
   always_ff @(posedge clk) begin
@@ -295,6 +297,13 @@ module dde_slot_control #(
     tag_column <= origin + {2'b00, column_count};
   end
 
+  // FRAME END
+  // The frame's last descriptor is the last strip's last emitted item.
+  always_ff @(posedge clk) begin
+    last_strip <= origin == origin_limit[10:0];
+    frame_end <= last_strip & column_count == column_last & row_count == row_last;
+  end
+
   // SLOT OUTPUTS
 
   logic gather_clk;
@@ -324,7 +333,7 @@ module dde_slot_control #(
 
   always_ff @(posedge gather_clk) begin
     gather_column <= column_ahead;
-    issue_tag <= {tag_column, row_count[9:0]};
+    issue_tag <= {frame_end, tag_column, row_count[9:0]};
   end
 
   // CHECKS

@@ -23,7 +23,7 @@ define unit_run
 	@echo "$(1): $$(tail -1 $(UNIT_DIR)/$(1).log)"
 endef
 
-.PHONY: model-test unit-test bench-signoff eco-bench-signoff ci signoff
+.PHONY: model-test unit-test bench-signoff ci signoff
 
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
@@ -46,18 +46,12 @@ unit-test:
 bench-signoff:
 	signoff run signoff/dde.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench
 
-# The same for the ECO of release 1.2, on the patched copy of the RTL and
-# the testbench.
-eco-bench-signoff: eco-src
-	signoff run signoff/dde_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/eco_bench
-
-ci: model-test unit-test bench-signoff eco-bench-signoff ci-flow checks checks-cases bus-report
+ci: model-test unit-test bench-signoff ci-flow checks checks-cases bus-report
 
 # WHOLE SIGN-OFF
 # The layout from the RTL to the GDS, then the sign-off command and the
-# project's own checks on the final netlist and layout, and then the same
-# for the ECO of release 1.2 on that layout. Every step runs, and the target
-# fails if any of them failed.
+# project's own checks on the final netlist and layout. Every step runs,
+# and the target fails if any of them failed.
 # SIGNOFF_ARGS passes --record or --release to the command.
 SIGNOFF_OUT = build/signoff/dde
 SIGNOFF_ARGS ?=
@@ -71,5 +65,4 @@ signoff: gds views
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory bus-report DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status

@@ -15,7 +15,7 @@ module dde_output_tb #(
   logic         beat_valid;
   logic [127:0] beat_data;
   logic         beat_last;
-  logic [20:0]  beat_tag;
+  logic [21:0]  beat_tag;          // frame-end bit held low here
   logic         desc_valid;
   logic         desc_ready;
   logic [127:0] desc_data;
@@ -24,6 +24,7 @@ module dde_output_tb #(
   logic [9:0]   desc_y;
   logic         beat_sent;
   logic         descriptor_sent;
+  logic         frame_sent;
 
   dde_output #(.DEPTH(DEPTH)) dut (.*);
 
