@@ -701,6 +701,197 @@ so every slice keeps the same schedule apart from its phase ``psi(s)``.
      - output FIFO to the registers, the beat-sent station first
      - 4
 
+Floorplan
+---------
+
+The block is one row of five regions, west interface, slices 0 to 3,
+centre, slices 4 to 7 and east interface, whose places and contents
+:doc:`bus_plan` gives. In a slice the cell bank stands on the south edge
+and the magnitude bank on the north edge at the east end, so the slice's
+logic fills the channel between them and the area under the magnitude
+bank. Pin edges of the SRAMs keep a 2 um halo.
+
+Spare cells (from release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.3 the layout carries clusters of spare cells, so that a
+later change can be made in the metal and via layers alone. We sized them
+from the one functional change made so far, the frame-sent ECO of release
+1.2, which added 116 cells. By region of the layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - cells added in 1.2
+     - of them flops
+     - spare cells at least
+     - spare flops at least
+   * - west
+     - 16
+     - 1
+     - 32
+     - 2
+   * - slices 0 to 3
+     - 80
+     - 15
+     - 160
+     - 30
+   * - centre
+     - 5
+     - 2
+     - 10
+     - 4
+   * - slices 4 to 7
+     - 15
+     - 6
+     - 30
+     - 12
+   * - east
+     - 0
+     - 0
+     - 0
+     - 0
+
+The last two columns are twice the change. The 92 gates of that change
+were 33 inverters, 13 XOR and XNOR gates, 28 AND-OR and OR-AND gates of
+three to eight inputs, 12 wide AND and OR gates, 5 two-input NOR and OAI
+gates and one delay cell. A spare-only change cannot pick its cell types,
+so each wide gate is rebuilt from two or three of the cluster's gates. That
+remap takes the change to about 150 gates, of which about 100 are NAND,
+NOR, AOI and OAI gates, and twice the raw count therefore holds the remapped
+change once in every region.
+
+A cluster holds 12 spare cells and 3 tie cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+     - use
+   * - ``SDFHx1``
+     - 2
+     - scan flop, the design's own register
+   * - ``INVx1``
+     - 3
+     - polarity, and the flop's inverted output
+   * - ``BUFx2``
+     - 1
+     - buffer or delay
+   * - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - two-input logic
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - AND-OR logic, and a hold mux for an enabled register
+   * - ``XOR2x2``
+     - 1
+     - parity and compare
+   * - ``HB1xp67``
+     - 1
+     - delay cell for hold
+   * - ``TIELOx1``
+     - 2
+     - ties every spare input low, at most 12 inputs each
+   * - ``TIEHIx1``
+     - 1
+     - a constant one for the change, unloaded
+
+Clusters stand on a grid of three rows across the core (33.1 um apart) and
+a whole number of columns in each region, at most 31 um apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - columns
+     - clusters
+     - spare cells
+     - spare flops
+   * - west
+     - 2
+     - 6
+     - 72
+     - 12 (6 on ``s_axi_aclk``)
+   * - slices 0 to 3
+     - 6
+     - 18
+     - 216
+     - 36
+   * - centre
+     - 3
+     - 9
+     - 108
+     - 18
+   * - slices 4 to 7
+     - 6
+     - 18
+     - 216
+     - 36
+   * - east
+     - 1
+     - 3
+     - 36
+     - 6
+   * - block
+     - 18
+     - 54
+     - 648
+     - 108
+
+Every region holds at least twice the 1.2 change, the remapped change fits
+in the four two-input gate kinds of slices 0 to 3 (72 against about 70),
+and the 648 spare cells are 1.3 % of the 49,270 placed cells of release
+1.2 (810 and 1.6 % with the tie cells). Their area is about 95 um2, 0.2 %
+of the core, so the outline stays as frozen.
+
+A cluster's place is the centre of its grid cell, moved to the nearest
+point that lies on a row, outside every SRAM and its halo, at least 3 um
+from every bus station's planned place and outside the warp-grid register
+block under the feedthrough window. Half a column pitch and half a row
+pitch give 32 um at most in Manhattan distance, so every standard cell of
+the block lies within 35 um of a full cluster, with the margin for moved
+clusters. The placement stage places the clusters after global placement,
+before the scan chains are stitched, and the legalizer puts their cells on
+free sites beside the cluster's place.
+
+The tie cells drive the spare gates' inputs and the flops' data inputs, so
+no input floats and no spare switches. Spare gate outputs are left open.
+Repair, resizing and removal never touch a spare gate, a tie cell or a tie
+net. The spare flops cannot be held that way, because the tree builder
+must take them as sinks, so the floorplan check holds their cell type.
+
+Every spare flop is a scan flop of the ungated tree. Its clock pin hangs on
+``clk`` (in the west region one flop of each cluster on ``s_axi_aclk``, as
+the AXI slave lies there), its scan enable on ``scan_en``, and it sits in
+the chains of its clock like any register, stitched in tree order. Scan
+shift thus tests the spare flops, and their outputs drive only the next scan
+input or a ``scan_out`` gate.
+
+A metal-only change that takes a spare:
+
+- moves a gate's inputs from the tie net to the function's nets and joins
+  its output to the loads,
+- moves a flop's data input from the tie net to its function and joins its
+  output ``QN``, which stays on the chain, to the new loads. Clock, scan
+  enable and chain keep their wires, so the tree and the chain order do
+  not change. ``SDFHx1`` has only an inverted output, so the change inverts
+  its data or adds an inverter,
+- builds a register that holds its value (an enabled or gated register) as
+  a hold mux from an ``AOI22x1`` or ``OAI22x1`` and the flop's output, with
+  the unit's gate enable as select. The spare flop then runs on the ungated
+  tree and costs the clock power of one register,
+- takes a flop of the right clock. An ``s_axi_aclk`` register takes one of
+  the six in the west region. A path between a spare on one clock and a
+  register on the other is timed as a crossing of the synchronous pair,
+- meets hold on its new paths with the cluster's delay cell and buffer,
+  and with those of neighbouring clusters. The restored hold margins of
+  release 1.3 (10 ps at the clock tree, 5 ps after routing) keep the paths
+  that the change does not touch clear of hold repair,
+- changes M2 to M7 and vias V1 to V6 only. Cells, M1 and the rails, and the
+  top's M8 and M9, stay as they are.
+
 RTL freeze
 ----------
 
