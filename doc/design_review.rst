@@ -9,7 +9,9 @@ to C-5), then as built, with gate copies by region under the tree
 builder's tree and chains stitched along it (C-6 to C-10). The change of
 release 1.2, ``STATUS.FRAME_SENT``, was reviewed before its patch was
 written, against the requirements, the plan and the change alone (E-1 to
-E-16). Every finding
+E-16). The spare-cell plan of release 1.3 was reviewed before its flow
+stage was written, against the requirements, the specification and the
+plan alone (S-1 to S-15). Every finding
 below changed the
 plan or the specification, or states why it did not, and names the test or
 run that covers it. Test names are bench runs (``+test=...`` of
@@ -351,3 +353,133 @@ r25 the release run.
      - none
      - 
      - ``+test=frame_sent`` (nine frames in one stream)
+   * - S-1
+     - A new valid bit in a lane, made from a spare flop with a hold mux on
+       the lanes' gate enable. ``SDFHx1`` has no reset pin and the plan put
+       no reset term into its data input, so after a core reset the lane
+       left reset with a stale valid bit (DR-4 again), and the bit was
+       unknown after power-up.
+     - serious
+     - A register that its unit resets takes the unit's synchronized core
+       reset in its data input, and the hold mux selects on the whole gate
+       enable, reset included. The cluster has two NAND2 and two NOR2 for
+       such terms, counted in the remap.
+     - the ECO's proof against the patched RTL and the four-state reset
+       check on its netlist, as :doc:`eco` lists them; not run, since no
+       change takes a spare yet
+   * - S-2
+     - The remap allowed two or three cluster gates for a wide gate, but an
+       OA332 takes seven and an AO33 six, and the count left out the hold
+       mux of every enabled register. Slices 0 to 3 then needed 72.7 gates
+       against the 72 planned.
+     - moderate
+     - The 1.2 change is remapped by kind, with reset terms, hold muxes and
+       output inverters (164 gates, 96 inverters, 13 XOR, 24 flops), and the
+       cluster grew to eight gates and four inverters. Every region holds the
+       remapped change once and the raw change twice. The remap is by hand;
+       a synthesis limited to the cluster's kinds was not run.
+     - floorplan check (clusters by region with their exact cells); the
+       remap table in the specification
+   * - S-3
+     - The 1.2 counts by region showed no east cell and one west flop,
+       although the output unit and the registers' unit own more registers
+       of that change. A bit added to every FIFO entry needs 16 flops.
+     - moderate
+     - The counts are those of the cells' places in the 1.2 layout, and the
+       specification says so. Most FIFO registers stand in the slices 4 to
+       7 region, whose 18 clusters hold 36 flops.
+     - the count from the 1.2 layout (r28); floorplan check counts by region
+   * - S-4
+     - A change may edit M2 to M7 only, but signal routing may use M1. A tie
+       wire joined on M1 two sites away could not be freed without cutting
+       M1.
+     - moderate
+     - Signal routing starts at M2, and the floorplan check requires that
+       setting, so no net has an M1 wire beyond the pin shapes.
+     - floorplan check (routing layers M2 to M7)
+   * - S-5
+     - The station keep-outs covered whole channels, so clusters moved 11 to
+       15 um off their grid points and a cell in slice 5's channel lay
+       38.1 um from a cluster, against the 35 um stated.
+     - minor
+     - Clusters go to the place of their grid cell's most central cell and
+       keep 1 um from station cells. The bound is 40 um, checked on the
+       final places.
+     - floorplan check (distance) on the placed and final layouts; case
+       ``floorplan_spare_cluster_moved.sed``
+   * - S-6
+     - A 3 um keep-out from a station's planned place left a cluster room
+       only inside two stations' 4 um bands, and the plan did not say
+       whether clusters or stations take their sites first.
+     - minor
+     - Stations are fixed first. Clusters keep 1 um from every station
+       cell, and the legalizer never moves a station cell, so a spare in a
+       band only shares it as other logic does.
+     - floorplan check (station clearance); bus report on the final layout
+   * - S-7
+     - A spare flop taken into a counter-events station sits outside the
+       station's hierarchy, so the bus report would neither place nor time
+       it.
+     - minor
+     - The change renames such a flop into the station's hierarchy.
+     - bus report on the ECO's layout; not run, since no change takes a
+       spare yet
+   * - S-8
+     - Only the spare flops' cell type was to be checked, the spare cells
+       were not fixed, and a CI flow that ends before the clusters exist
+       would check nothing.
+     - moderate
+     - Spares are fixed once legal. The floorplan check holds every claim of
+       the plan on the placed layout in CI and on the final layout in
+       ``make signoff``, and fails on four bad inputs.
+     - floorplan check; cases ``floorplan_spare_*.sed``
+   * - S-9
+     - Figures recomputed: 54 clusters, 864 spare cells and 108 flops,
+       1.75 % of 49,270 placed cells, 2.1 % with the ties; column pitches
+       of 22.9, 30.3, 22.2, 30.3 and 24.9 um.
+     - sound
+     -
+     - floorplan check (cluster count and cells)
+   * - S-10
+     - Tie cells: 33 inputs on two ties, 17 and 16. Tied inputs hold every
+       spare output constant, and the timer takes tied pins as constants,
+       not as unconstrained endpoints.
+     - sound
+     -
+     - floorplan check (tie loads); sign-off fanout and unconstrained
+       endpoints
+   * - S-11
+     - Scan with a spare taken: clock, scan enable and chain keep their
+       wires, so the chain's order, length and inversions stay. The flop
+       captures its tied 0 before the change and its function after it.
+     - sound
+     -
+     - scan shift through every chain
+   * - S-12
+     - Wrong clock gate or clock: every spare flop is ungated, a gated
+       register becomes a hold mux, and ``s_axi_aclk`` spares stand only in
+       the west. A spare on the wrong clock of the pair passes timing as a
+       crossing, so only a functional check finds it.
+     - sound
+     -
+     - the ECO's proof and bench on its netlist
+   * - S-13
+     - Hold through a used spare: new paths are padded with the clusters'
+       delay cells, and untouched paths keep 5 ps after routing. Every path
+       with a changed net is timed again by the ECO's sign-off.
+     - sound
+     -
+     - sign-off hold at FF and SS on the ECO's extracted parasitics
+   * - S-14
+     - Lanes and stations: the centre's clusters reach every lane cell, and
+       clusters stand within a few um of the counter-events stations on
+       ``clk``, against a stage slack of over 300 ps.
+     - sound
+     -
+     - sign-off slack and bus report on the ECO
+   * - S-15
+     - Utilization and outline: 118 um2 of spare and tie cells is 0.24 % of
+       the core, so the frozen outline stays.
+     - sound
+     -
+     - floorplan check (utilization); the die-area goal

@@ -717,7 +717,10 @@ Spare cells (from release 1.3)
 From release 1.3 the layout carries clusters of spare cells, so that a
 later change can be made in the metal and via layers alone. We sized them
 from the one functional change made so far, the frame-sent ECO of release
-1.2, which added 116 cells. By region of the layout:
+1.2, which added 116 cells. The ECO placed each new register beside a
+register of its clock leaf and each gate near its loads, so we count the
+cells by their place in the 1.2 layout, not by unit. Most registers of the
+output FIFO, for example, stand in the slices 4 to 7 region.
 
 .. list-table::
    :header-rows: 1
@@ -753,16 +756,40 @@ from the one functional change made so far, the frame-sent ECO of release
      - 0
      - 0
 
-The last two columns are twice the change. The 92 gates of that change
-were 33 inverters, 13 XOR and XNOR gates, 28 AND-OR and OR-AND gates of
-three to eight inputs, 12 wide AND and OR gates, 5 two-input NOR and OAI
-gates and one delay cell. A spare-only change cannot pick its cell types,
-so each wide gate is rebuilt from two or three of the cluster's gates. That
-remap takes the change to about 150 gates, of which about 100 are NAND,
-NOR, AOI and OAI gates, and twice the raw count therefore holds the remapped
-change once in every region.
+The last two columns are twice the change. A change made with spares
+cannot pick its cell types, so we also remapped the 92 gates of the 1.2
+change by hand onto the cluster's kinds: a three-input AND-OR term takes a
+NAND2 and an inverter, an AO33 five gates and an inverter, an OA332 seven
+gates, an AND5 four gates and an inverter, an XNOR an XOR and an inverter.
+Each of the three registers with a synchronous reset and the one with an
+enable adds a gate and an inverter. That gives about 164 NAND, NOR, AOI
+and OAI gates, 96 inverters, 13 XOR gates and 24 flops (the inverters
+include one for each flop's ``QN``).
 
-A cluster holds 12 spare cells and 3 tie cells:
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - 1.2 change remapped (gates, inverters, XOR, flops)
+     - spares (gates, inverters, XOR, flops)
+   * - west
+     - 27, 16, 0, 1
+     - 48, 24, 6, 12
+   * - slices 0 to 3
+     - 122, 62, 13, 15
+     - 144, 72, 18, 36
+   * - centre
+     - 1, 4, 0, 2
+     - 72, 36, 9, 18
+   * - slices 4 to 7
+     - 14, 14, 0, 6
+     - 144, 72, 18, 36
+   * - east
+     - 0, 0, 0, 0
+     - 24, 12, 3, 6
+
+So every region holds twice the raw change and once the remapped one.
+The cluster has the kinds and ratio that the remap asks for:
 
 .. list-table::
    :header-rows: 1
@@ -774,16 +801,13 @@ A cluster holds 12 spare cells and 3 tie cells:
      - 2
      - scan flop, the design's own register
    * - ``INVx1``
-     - 3
+     - 4
      - polarity, and the flop's inverted output
-   * - ``BUFx2``
-     - 1
-     - buffer or delay
    * - ``NAND2x1``, ``NOR2x1``
-     - 1 each
-     - two-input logic
+     - 2 each
+     - two-input logic, reset terms
    * - ``AOI22x1``, ``OAI22x1``
-     - 1 each
+     - 2 each
      - AND-OR logic, and a hold mux for an enabled register
    * - ``XOR2x2``
      - 1
@@ -793,13 +817,13 @@ A cluster holds 12 spare cells and 3 tie cells:
      - delay cell for hold
    * - ``TIELOx1``
      - 2
-     - ties every spare input low, at most 12 inputs each
+     - ties the 33 spare inputs low, at most 17 each
    * - ``TIEHIx1``
      - 1
      - a constant one for the change, unloaded
 
-Clusters stand on a grid of three rows across the core (33.1 um apart) and
-a whole number of columns in each region, at most 31 um apart:
+Clusters stand on a grid of three rows across the core (33.1 um each) and
+a whole number of columns in each region, at most 31 um wide:
 
 .. list-table::
    :header-rows: 1
@@ -812,62 +836,66 @@ a whole number of columns in each region, at most 31 um apart:
    * - west
      - 2
      - 6
-     - 72
+     - 96
      - 12 (6 on ``s_axi_aclk``)
    * - slices 0 to 3
      - 6
      - 18
-     - 216
+     - 288
      - 36
    * - centre
      - 3
      - 9
-     - 108
+     - 144
      - 18
    * - slices 4 to 7
      - 6
      - 18
-     - 216
+     - 288
      - 36
    * - east
      - 1
      - 3
-     - 36
+     - 48
      - 6
    * - block
      - 18
      - 54
-     - 648
+     - 864
      - 108
 
-Every region holds at least twice the 1.2 change, the remapped change fits
-in the four two-input gate kinds of slices 0 to 3 (72 against about 70),
-and the 648 spare cells are 1.3 % of the 49,270 placed cells of release
-1.2 (810 and 1.6 % with the tie cells). Their area is about 95 um2, 0.2 %
-of the core, so the outline stays as frozen.
+The 864 spare cells are 1.75 % of the 49,270 placed cells of release 1.2,
+and 2.1 % with the 162 tie cells. Their area is 118 um2, 0.24 % of the core,
+so the outline stays as frozen.
 
-A cluster's place is the centre of its grid cell, moved to the nearest
-point that lies on a row, outside every SRAM and its halo, at least 3 um
-from every bus station's planned place and outside the warp-grid register
-block under the feedthrough window. Half a column pitch and half a row
-pitch give 32 um at most in Manhattan distance, so every standard cell of
-the block lies within 35 um of a full cluster, with the margin for moved
-clusters. The placement stage places the clusters after global placement,
-before the scan chains are stitched, and the legalizer puts their cells on
-free sites beside the cluster's place.
+A cluster serves the standard cells of its grid cell. After global
+placement, with the bus stations fixed, it is placed at the place of the
+one cell of its grid cell that is nearest, in Manhattan distance, to the
+farthest of them (the signal pins count as cells, since their buffers come
+later). From there it moves to the nearest point that is clear of every
+SRAM and its halo and 1 um clear of every bus station cell. In the slices
+the SRAMs leave the channels, the area under the magnitude banks and the
+pockets above the cell banks, so a cell can be farther from its cluster
+than half a column and half a row (31.7 um). The plan allows 40 um from
+every standard cell to the nearest full cluster. The legalizer puts the
+cluster's cells on free sites beside its place, and they are then fixed,
+so later legalization leaves the cluster whole. Spare cells may stand in a
+station's band like any other logic, because the station cells are
+already fixed there.
 
 The tie cells drive the spare gates' inputs and the flops' data inputs, so
 no input floats and no spare switches. Spare gate outputs are left open.
-Repair, resizing and removal never touch a spare gate, a tie cell or a tie
-net. The spare flops cannot be held that way, because the tree builder
-must take them as sinks, so the floorplan check holds their cell type.
+Spare gates, tie cells and tie nets are marked do-not-touch, so repair
+neither resizes nor removes them. The spare flops cannot be marked that
+way, because the tree builder must take them as sinks.
 
 Every spare flop is a scan flop of the ungated tree. Its clock pin hangs on
 ``clk`` (in the west region one flop of each cluster on ``s_axi_aclk``, as
 the AXI slave lies there), its scan enable on ``scan_en``, and it sits in
 the chains of its clock like any register, stitched in tree order. Scan
-shift thus tests the spare flops, and their outputs drive only the next scan
-input or a ``scan_out`` gate.
+shift thus tests the spare flops, and their outputs drive only the next
+scan input or a ``scan_out`` gate. Signal routing starts at M2, so no net
+has an M1 wire beyond a cell's own pin shapes.
 
 A metal-only change that takes a spare:
 
@@ -878,19 +906,32 @@ A metal-only change that takes a spare:
   enable and chain keep their wires, so the tree and the chain order do
   not change. ``SDFHx1`` has only an inverted output, so the change inverts
   its data or adds an inverter,
+- gives a register that its unit resets the unit's synchronized core reset
+  in its data input (a NOR2 or a NAND2 and an inverter), because
+  ``SDFHx1`` has no reset pin,
 - builds a register that holds its value (an enabled or gated register) as
-  a hold mux from an ``AOI22x1`` or ``OAI22x1`` and the flop's output, with
-  the unit's gate enable as select. The spare flop then runs on the ungated
-  tree and costs the clock power of one register,
+  a hold mux from an ``AOI22x1`` or ``OAI22x1`` and the flop's output. The
+  mux selects on the unit's whole gate enable, reset term included. The
+  spare flop then runs on the ungated tree and costs the clock power of one
+  register,
 - takes a flop of the right clock. An ``s_axi_aclk`` register takes one of
   the six in the west region. A path between a spare on one clock and a
   register on the other is timed as a crossing of the synchronous pair,
-- meets hold on its new paths with the cluster's delay cell and buffer,
-  and with those of neighbouring clusters. The restored hold margins of
-  release 1.3 (10 ps at the clock tree, 5 ps after routing) keep the paths
-  that the change does not touch clear of hold repair,
+- renames a spare flop that it takes into a bus station into the station's
+  hierarchy, so that the bus report places and times it with the station,
+- meets hold on its new paths with the cluster's delay cell and those of
+  neighbouring clusters. The restored hold margins of release 1.3 (10 ps at
+  the clock tree, 5 ps after routing) keep the paths that the change does
+  not touch clear of hold repair,
 - changes M2 to M7 and vias V1 to V6 only. Cells, M1 and the rails, and the
   top's M8 and M9, stay as they are.
+
+The floorplan check holds the plan on the placed layout in CI and on the
+final layout in ``make signoff``: the clusters by region with their exact
+cells, the 40 um distance, the station clearance, the ties (each input on a
+low tie of its own cluster, at most 17 a tie, the high tie unloaded), the
+open gate outputs, the flops' outputs on the chain alone, and each flop's
+clock, ungated, its scan enable and its chain.
 
 RTL freeze
 ----------
