@@ -14,15 +14,17 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(op
 endif
 export RTL_FILES
 
-# The stage whose design the checks read: place, or global for a look at
-# global placement alone.
+# The stage whose design the checks read: place, final for the routed
+# layout, or global for a look at global placement alone.
 CHECK_STAGE ?= place
-CHECK_DEF = $(RESULTS_DIR)/$(if $(filter global,$(CHECK_STAGE)),3_1_global,3_place).def
-CHECK_NETLIST = $(RESULTS_DIR)/$(if $(filter global,$(CHECK_STAGE)),3_1_global,3_place).v
+CHECK_RESULT = $(if $(filter global,$(CHECK_STAGE)),3_1_global,$(if $(filter final,$(CHECK_STAGE)),6_final,3_place))
+CHECK_DEF = $(RESULTS_DIR)/$(CHECK_RESULT).def
+CHECK_NETLIST = $(RESULTS_DIR)/$(CHECK_RESULT).v
 
 SYNTH_NETLIST = $(RESULTS_DIR)/1_synth.v
 FLOORPLAN_DB = $(RESULTS_DIR)/2_floorplan.odb
 GLOBAL_DB = $(RESULTS_DIR)/3_1_global.odb
+SPARES_DB = $(RESULTS_DIR)/3_2_spares.odb
 PLACE_DB = $(RESULTS_DIR)/3_place.odb
 CTS_DB = $(RESULTS_DIR)/4_cts.odb
 ROUTE_DB = $(RESULTS_DIR)/5_route.odb
@@ -31,7 +33,7 @@ FINAL_DEF = $(RESULTS_DIR)/6_final.def
 FINAL_NETLIST = $(RESULTS_DIR)/6_final.v
 FINAL_GDS = $(RESULTS_DIR)/6_final.gds
 
-.PHONY: synth floorplan global-place place cts route finish gds equivalence early check-floorplan check-floorplan-cases ci-flow clean-flow picture hold-classes worst-paths
+.PHONY: synth floorplan global-place spares place cts route finish gds equivalence early check-floorplan check-floorplan-cases ci-flow clean-flow picture hold-classes worst-paths
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -52,14 +54,21 @@ $(FLOORPLAN_DB): $(SYNTH_NETLIST) flow/floorplan.py flow/floorplan.tcl flow/pdn.
 # PLACEMENT
 global-place: $(GLOBAL_DB)
 
-$(GLOBAL_DB): $(FLOORPLAN_DB) flow/global_place.tcl flow/bus_stations.tcl $(BUS_PLAN) flow/scan_stitch.tcl
+$(GLOBAL_DB): $(FLOORPLAN_DB) flow/global_place.tcl flow/bus_stations.tcl $(BUS_PLAN)
 	$(call run_layout,flow/global_place.tcl,3_1_global)
 
 $(RESULTS_DIR)/3_1_global.def $(RESULTS_DIR)/3_1_global.v: $(GLOBAL_DB) ;
 
+# SPARE CELLS AND SCAN CHAINS
+spares: $(SPARES_DB)
+
+$(SPARES_DB): $(GLOBAL_DB) flow/spares.tcl $(BUS_PLAN) flow/scan_stitch.tcl
+	$(call run_layout,flow/spares.tcl,3_2_spares)
+	grep '^spares:\|^scan:' $(LOGS_DIR)/3_2_spares.log
+
 place: $(PLACE_DB)
 
-$(PLACE_DB): $(GLOBAL_DB) flow/place.tcl
+$(PLACE_DB): $(SPARES_DB) flow/place.tcl
 	$(call run_layout,flow/place.tcl,3_place)
 
 $(RESULTS_DIR)/3_place.def $(RESULTS_DIR)/3_place.v: $(PLACE_DB) ;
@@ -108,7 +117,8 @@ check-floorplan: $(CHECK_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(CHECK_DEF) --config flow/config.mk \
 		--netlist $(SYNTH_NETLIST) --lef $(SC_LEF) $(ADDITIONAL_LEFS) $(CHECK_FLOORPLAN_ARGS)
 
-# Each case breaks one target, in the DEF by a sed script or in the settings.
+# Each case breaks one target, in the DEF by a sed script or in settings
+# that override the flow's.
 FLOORPLAN_CASES_DIR = $(BUILD_DIR)/cases
 check-floorplan-cases: $(CHECK_DEF)
 	mkdir -p $(FLOORPLAN_CASES_DIR)
@@ -120,7 +130,7 @@ check-floorplan-cases: $(CHECK_DEF)
 	  else echo "$$case: fails as it must: $$(grep FAIL $(FLOORPLAN_CASES_DIR)/case.log | head -1)"; fi; \
 	done
 	for case in tests/cases/floorplan_*.mk; do \
-	  if $(PYTHON) scripts/check_floorplan.py --def $(CHECK_DEF) --config $$case \
+	  if $(PYTHON) scripts/check_floorplan.py --def $(CHECK_DEF) --config flow/config.mk $$case \
 	      --netlist $(SYNTH_NETLIST) --lef $(SC_LEF) $(ADDITIONAL_LEFS) > $(FLOORPLAN_CASES_DIR)/case.log 2>&1; then \
 	    echo "$$case: passed, but must fail"; exit 1; \
 	  else echo "$$case: fails as it must: $$(grep FAIL $(FLOORPLAN_CASES_DIR)/case.log | head -1)"; fi; \

@@ -29,6 +29,8 @@ export PLACE_SITE = asap7sc7p5t
 export CORE_UTILIZATION = 50
 export CORE_ASPECT_RATIO = 0.2
 export CORE_MIN_HEIGHT = 96
+# Core width and height frozen with the RTL (die 505.494 x 103.680 um).
+export CORE_FROZEN = 501.174 99.360
 export CORE_MARGIN = 2.16
 export REGION_SHARES = 44 64 24
 export SLICE_PITCH = 45.5
@@ -66,6 +68,24 @@ export STATION_HALF_BAND = 4
 export STATION_TOLERANCE = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# SPARE CELLS
+# Clusters on a grid of SPARE_ROWS rows and, per region from west to east,
+# SPARE_COLUMNS columns. In the first region the second flop of each
+# cluster is clocked by s_axi_aclk.
+export SPARE_COLUMNS = 2 6 3 6 1
+export SPARE_ROWS = 3
+export SPARE_CELLS = SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L \
+                     INVx1_ASAP7_75t_L INVx1_ASAP7_75t_L INVx1_ASAP7_75t_L INVx1_ASAP7_75t_L \
+                     NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L \
+                     AOI22x1_ASAP7_75t_L AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L \
+                     XOR2x2_ASAP7_75t_L HB1xp67_ASAP7_75t_L
+export SPARE_TIE_LOW = TIELOx1_ASAP7_75t_L
+export SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_L
+export SPARE_TIE_FANOUT = 17
+export SPARE_AXI_REGION = 0
+export SPARE_STATION_CLEARANCE = 1
+export SPARE_DISTANCE = 40
 
 # CORNERS
 # Repairs from the clock tree on see both corners, setup binding at the slow

@@ -138,6 +138,13 @@ def plan(args):
     height = max(round(math.sqrt(core_area * aspect) / step), math.ceil(min_height / step - 1e-9)) * step
     sites = math.ceil(core_area / height / SITE_WIDTH)
     width = sites * SITE_WIDTH
+
+    # The outline frozen with the RTL, once set, holds for every later netlist.
+    frozen = os.environ.get("CORE_FROZEN")
+    if frozen:
+        width, height = (float(value) for value in frozen.split())
+        if abs(width / SITE_WIDTH - round(width / SITE_WIDTH)) > 1e-6 or abs(height / step - round(height / step)) > 1e-6:
+            sys.exit("floorplan: CORE_FROZEN is off the site and row grid")
     core = (margin, margin, round(margin + width, 4), round(margin + height, 4))
     die = (0.0, 0.0, round(width + 2 * margin, 4), round(height + 2 * margin, 4))
 

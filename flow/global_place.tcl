@@ -14,11 +14,9 @@ source flow/bus_stations.tcl
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
 legalize_stations
 
-# SCAN CHAINS
-source flow/scan_stitch.tcl
-
 # CHECKS
-check_constraints $::env(REPORTS_DIR)/3_1_check_setup.rpt
+# The scan inputs stay open until the chains are stitched with the spares,
+# so the constraints are checked after that stage.
 check_supplies 0
 check_macros
 

@@ -1,7 +1,7 @@
 # LAYOUT PICTURE
-# SRAMs teal, bus stations yellow, the top four levels of the clk tree red,
-# and the wiring dim grey. Display controls and highlights need the GUI,
-# which runs offscreen.
+# SRAMs teal, bus stations yellow, spare cells magenta, the top four levels
+# of the clk tree red, and the wiring dim grey. Display controls and
+# highlights need the GUI, which runs offscreen.
 set design $::env(PICTURE_DESIGN)
 set png $::env(PICTURE_PNG)
 set clock_patterns {clkbuf_0_clk clkbuf_1_*_clk clkbuf_2_*_clk clkbuf_3_*_clk}
@@ -28,6 +28,7 @@ set any_bus "^(?:[join [lmap {bus fields} $bus_plan {dict get $fields match}] |]
 set stations [dict create]
 set station_cells {}
 set clock_cells {}
+set spare_cells {}
 set macros {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -48,6 +49,9 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
   }
+  if {[string match spare_* $name]} {
+    lappend spare_cells $inst
+  }
 }
 if {![llength $station_cells]} {
   error "picture: no bus station of $::env(BUS_PLAN) in $design"
@@ -63,6 +67,9 @@ foreach inst $macros {
 foreach inst $station_cells {
   gui::highlight_inst [$inst getName] 1
 }
+foreach inst $spare_cells {
+  gui::highlight_inst [$inst getName] 3
+}
 set clock_nets [dict create]
 foreach inst $clock_cells {
   gui::highlight_inst [$inst getName] 4
@@ -76,8 +83,8 @@ foreach net [dict keys $clock_nets] {
   gui::highlight_net $net 4
 }
 puts "picture: [llength $macros] macros, [dict size $stations] bus stations of\
-  [llength $station_cells] cells, [llength $clock_cells] clock buffers driving\
-  [dict size $clock_nets] nets"
+  [llength $station_cells] cells, [llength $spare_cells] spare cells,\
+  [llength $clock_cells] clock buffers driving [dict size $clock_nets] nets"
 
 # DISPLAY
 gui::set_display_controls "Nets/Power" visible false

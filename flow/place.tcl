@@ -1,7 +1,7 @@
 source flow/checks.tcl
 
 # DESIGN
-read_db $::env(RESULTS_DIR)/3_1_global.odb
+read_db $::env(RESULTS_DIR)/3_2_spares.odb
 source flow/libraries.tcl
 source flow/constraints.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -25,6 +25,14 @@ repair_timing -setup -skip_pin_swap
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# SPARE CELLS
+# Fixed once legal, so that later legalization keeps the clusters whole.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 # CHECKS
 check_constraints $::env(REPORTS_DIR)/3_check_setup.rpt

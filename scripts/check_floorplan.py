@@ -17,6 +17,8 @@ HALO = 2.0
 CHAINS = 16
 AXI_CHAIN = 15
 TOP_LAYER = "M7"
+# Spare edits need no M1 wire
+BOTTOM_LAYER = "M2"
 SUPPLY_LAYER = "M7"
 EDGE_LAYERS = {"west": "M4", "east": "M4", "north": "M5", "south": "M5"}
 UNSCANNED = {"DFFASRHQNx1_ASAP7_75t_L": 2}
@@ -55,10 +57,11 @@ def unescape(name):
 def read_settings(path):
     settings = {}
     with open(path) as config:
-        for line in config:
-            match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2)
+        text = re.sub(r"\\\n", " ", config.read())
+    for line in text.splitlines():
+        match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = re.sub(r"\s+", " ", match.group(2))
     return settings
 
 
@@ -164,7 +167,7 @@ def read_def(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", nargs="+", required=True, help="flow settings, later files override earlier ones")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--chain-spread", type=int, default=1,
@@ -172,7 +175,9 @@ def main():
     args = parser.parse_args()
 
     results = Results()
-    settings = read_settings(args.config)
+    settings = {}
+    for config in args.config:
+        settings.update(read_settings(config))
     sizes, pin_x = read_lef(args.lef)
     design = read_def(args.def_file)
     units = design["units"]
@@ -436,17 +441,172 @@ def main():
                   + ("" if domains_ok else "; a chain mixes clock domains")
                   + ("" if balanced else f"; chains 0 to 14 differ by more than {args.chain_spread} flop{'' if args.chain_spread == 1 else 's'}"))
 
+    # SPARE CELLS
+    spare_cells = settings.get("SPARE_CELLS", "").split()
+    columns = [int(n) for n in settings.get("SPARE_COLUMNS", "").split()]
+    rows = int(settings.get("SPARE_ROWS", "0"))
+    tie_low = settings.get("SPARE_TIE_LOW")
+    tie_high = settings.get("SPARE_TIE_HIGH")
+    fanout = int(settings.get("SPARE_TIE_FANOUT", "0"))
+    reach = float(settings.get("SPARE_DISTANCE", "0"))
+    clearance = float(settings.get("SPARE_STATION_CLEARANCE", "0"))
+    axi_region = int(settings.get("SPARE_AXI_REGION", "-1"))
+    if not (spare_cells and len(columns) == 5 and rows and tie_low and tie_high and fanout and reach):
+        results.check("spare_plan", False, "the spare settings are missing from the flow settings")
+        return 1
+    wanted = sorted(spare_cells + [tie_low, tie_low, tie_high])
+
+    clusters = defaultdict(list)
+    for name, (master, placed) in components.items():
+        match = re.fullmatch(r"spare_(\d+)_.*", name)
+        if match:
+            clusters[match.group(1)].append(name)
+
+    def centre_of(names):
+        places = [components[n][1] for n in names if components[n][1]]
+        return (um(sum(p[0] for p in places) / len(places)), um(sum(p[1] for p in places) / len(places))) if places else None
+
+    edges = [core[0], banks[0][0], magnitudes[3][2] + SLICE_GAP, banks[4][0], magnitudes[7][2] + SLICE_GAP, core[2]]
+
+    def region_of(x):
+        return next((index for index in range(5) if x < edges[index + 1]), 4)
+
+    full = {}
+    partial = []
+    for cluster, names in clusters.items():
+        centre = centre_of(names)
+        if sorted(components[n][0] for n in names) == wanted and centre:
+            full[cluster] = centre
+        else:
+            partial.append(cluster)
+    by_region = [0] * 5
+    for centre in full.values():
+        by_region[region_of(centre[0])] += 1
+    planned = [n * rows for n in columns]
+    results.check("spare_clusters", by_region == planned and not partial,
+                  f"{len(full)} full clusters of {len(wanted)} cells, by region west to east {by_region} "
+                  f"(planned {planned})" + (f"; incomplete or changed: {', '.join(sorted(partial)[:5])}" if partial else ""))
+
+    spread = [n for cluster, names in clusters.items() if cluster in full for n in names
+              if abs(um(components[n][1][0]) - full[cluster][0]) + abs(um(components[n][1][1]) - full[cluster][1]) > 10.0]
+    logic = [(um(p[0]), um(p[1])) for name, (master, p) in components.items()
+             if p and name not in macros and not name.startswith("spare_") and not master.startswith(PHYSICAL)
+             and master in sizes and not master.startswith(("TAPCELL", "FILL"))]
+    centres = list(full.values())
+    farthest = max((min(abs(x - cx) + abs(y - cy) for cx, cy in centres) for x, y in logic), default=float("inf"))
+    results.check("spare_distance", farthest <= reach and not spread,
+                  f"every one of {len(logic)} standard cells within {farthest:.1f} um of a full cluster (at most {reach:.0f} um)"
+                  + (f"; cells more than 10 um from their cluster: {', '.join(spread[:4])}" if spread else ""))
+
+    station_names = []
+    with open(settings.get("BUS_PLAN", "scripts/bus_plan.tcl")) as plan:
+        for line in plan:
+            match = re.match(r"\s*([A-Za-z_][\w\[\].]*)\s+\{?-?\d", line)
+            if match:
+                station_names.append(match.group(1))
+    stations = [(um(p[0]), um(p[1])) for name, (master, p) in components.items() if p and
+                any(name == s or name.startswith(s + ".") for s in station_names)]
+    crowded = [c for c, (x, y) in full.items() if any(abs(x - sx) < clearance and abs(y - sy) < clearance for sx, sy in stations)]
+    results.check("spare_keepouts", bool(stations) and not crowded,
+                  f"no cluster centre within {clearance:.0f} um of any of {len(stations)} bus station cells"
+                  + (f"; too near: clusters {', '.join(sorted(crowded)[:5])}" if crowded else ""))
+
+    def functional_loads(net, depth=0):
+        found = []
+        for comp, pin in loads.get(net, []):
+            if pin == "SI" and comp in flops:
+                continue
+            if is_repeater(comp) and depth < 64:
+                found += functional_loads(pin_net.get((comp, "Y")), depth + 1)
+            elif master_of(comp).startswith("AND2") and source(pin_net.get((comp, "A" if pin == "B" else "B"))) == "scan_en" \
+                    and any(c == "PIN" for c, p in scan_loads(pin_net.get((comp, "Y")))):
+                continue
+            else:
+                found.append(f"{comp}/{pin}")
+        return found
+
+    pins_of = defaultdict(list)
+    for comp, pin in pin_net:
+        if comp.startswith("spare_"):
+            pins_of[comp].append(pin)
+    untied = []
+    overloaded = []
+    driving = []
+    for cluster, names in clusters.items():
+        tie_nets = {pin_net.get((n, "L")) for n in names if components[n][0] == tie_low} - {None}
+        for net in tie_nets:
+            if len(loads.get(net, [])) > fanout or any(not c.startswith(f"spare_{cluster}_") for c, _ in loads.get(net, [])):
+                overloaded.append(net)
+        for name in names:
+            master = components[name][0]
+            if master in (tie_low, tie_high):
+                output = pin_net.get((name, "L" if master == tie_low else "H"))
+                if master == tie_high and output is not None and loads.get(output):
+                    driving.append(name)
+                continue
+            if master.startswith("SDFH"):
+                inputs = ["D"]
+                output = pin_net.get((name, "QN"))
+                driving += functional_loads(output)
+            else:
+                inputs = [p for p in pins_of[name] if p not in OUTPUT_PINS]
+                output = pin_net.get((name, "Y"))
+                if output is not None and loads.get(output):
+                    driving.append(name)
+                lef_inputs = {"INV": 1, "BUF": 1, "HB1": 1, "NAND2": 2, "NOR2": 2, "XOR2": 2, "AOI22": 4, "OAI22": 4}
+                expected = next((n for prefix, n in lef_inputs.items() if master.startswith(prefix)), None)
+                if expected is None or len(inputs) != expected:
+                    untied.append(name)
+            for pin in inputs:
+                if pin_net.get((name, pin)) not in tie_nets:
+                    untied.append(f"{name}/{pin}")
+    results.check("spare_ties", not untied and not overloaded,
+                  f"every spare input on a low tie of its own cluster, at most {fanout} inputs a tie"
+                  + (f"; untied: {', '.join(sorted(untied)[:4])}" if untied else "")
+                  + (f"; overloaded or shared ties: {', '.join(sorted(overloaded)[:4])}" if overloaded else ""))
+    results.check("spare_outputs", not driving,
+                  "no spare output on a functional net (flop outputs on the chain alone)"
+                  + (f"; driving: {', '.join(sorted(driving)[:4])}" if driving else ""))
+
+    def gated(net):
+        for _ in range(64):
+            comp, pin = driver.get(net, (None, None))
+            if comp is None or comp == "PIN":
+                return False
+            if master_of(comp).startswith("ICG"):
+                return True
+            net = pin_net.get((comp, "A"))
+        return True
+
+    wrong = []
+    spare_flops = sorted(n for names in clusters.values() for n in names if components[n][0].startswith("SDFH"))
+    for name in spare_flops:
+        cluster = re.fullmatch(r"spare_(\d+)_.*", name).group(1)
+        index = int(name.rsplit("_", 1)[1])
+        region = region_of(full[cluster][0]) if cluster in full else -1
+        clock = "s_axi_aclk" if region == axi_region and index == 1 else "clk"
+        clock_net = pin_net.get((name, "CLK"))
+        if clock_source(clock_net) != clock or gated(clock_net):
+            wrong.append(f"{name} clock")
+        if source(pin_net.get((name, "SE"))) != "scan_en":
+            wrong.append(f"{name} scan enable")
+        if name not in chained:
+            wrong.append(f"{name} chain")
+    results.check("spare_flops", bool(spare_flops) and not wrong,
+                  f"{len(spare_flops)} spare flops on the ungated tree of their planned clock, on scan_en and in a chain"
+                  + (f"; wrong: {', '.join(wrong[:4])}" if wrong else ""))
+
     # ROUTING LAYERS
     signal_top = max((layer_rank(p["layer"]) for p in pins.values() if p["use"] not in ("POWER", "GROUND")), default=99)
     supply_layers = {p["layer"] for p in pins.values() if p["use"] in ("POWER", "GROUND")}
     settings_ok = (settings.get("MAX_ROUTING_LAYER") == TOP_LAYER and
-                   layer_rank(settings.get("MIN_ROUTING_LAYER")) <= layer_rank(TOP_LAYER) and
+                   settings.get("MIN_ROUTING_LAYER") == BOTTOM_LAYER and
                    all(layer_rank(settings.get(k)) <= layer_rank(TOP_LAYER) for k in ("IO_PLACER_H", "IO_PLACER_V")))
     layout_ok = (signal_top <= layer_rank(TOP_LAYER) and supply_layers == {SUPPLY_LAYER} and
                  all(layer_rank(layer) <= layer_rank(SUPPLY_LAYER) for layer in design["special_layers"]))
     results.check("routing_layers", settings_ok and layout_ok,
                   f"signal routing {settings.get('MIN_ROUTING_LAYER')} to {settings.get('MAX_ROUTING_LAYER')} "
-                  f"(target up to {TOP_LAYER}), signal pins up to M{signal_top}, supply pins on "
+                  f"(target {BOTTOM_LAYER} to {TOP_LAYER}), signal pins up to M{signal_top}, supply pins on "
                   f"{', '.join(sorted(supply_layers)) or 'none'}, grid on {', '.join(sorted(design['special_layers'], key=layer_rank))}")
 
     return 1 if results.failed else 0

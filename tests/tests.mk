@@ -62,7 +62,7 @@ signoff: gds views
 	$(MAKE) --no-print-directory xcheck NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory slvt-share NETLIST=$(FINAL_NETLIST) || status=1; \
-	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory bus-report DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	exit $$status
