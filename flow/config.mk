@@ -128,18 +128,17 @@ export SRAM_CLOCK_OFFSET_RANGE = 20
 export SRAM_CLOCK_OFFSET_SLOW_MAX = 110
 export SRAM_CLOCK_STAGE_LENGTH = 60
 export SRAM_CLOCK_STAGE_DELAY = 15
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
 # The delay cells stay out of synthesis and setup repair with the other
 # small cells, and serve hold repair alone.
 export HOLD_BUFFER_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # ROUTING
 export ROUTING_LAYER_ADJUSTMENT = 0.25
-# The routed repair reads the port budgets on extracted wires, as the
-# sign-off does, so it needs no margin of its own. With 5 ps at the clock
-# tree and none here the sign-off finds +3.4 ps of hold and 985 hold
-# buffers; 10 and 5 ps gave 1,204.
-export ROUTED_HOLD_MARGIN = 0
+# The plan's hold margins: 10 ps at the clock tree and 5 ps on extracted
+# wires. A metal-only change can add no hold buffer where it has no spare,
+# so the margin is kept for the paths next to a change.
+export ROUTED_HOLD_MARGIN = 5
 
 # FINISH
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
