@@ -33,7 +33,7 @@ FINAL_DEF = $(RESULTS_DIR)/6_final.def
 FINAL_NETLIST = $(RESULTS_DIR)/6_final.v
 FINAL_GDS = $(RESULTS_DIR)/6_final.gds
 
-.PHONY: synth floorplan global-place spares place cts route finish gds equivalence early check-floorplan check-floorplan-cases ci-flow clean-flow picture hold-classes worst-paths
+.PHONY: synth floorplan global-place spares place cts route finish gds equivalence early check-floorplan check-floorplan-cases ci-flow clean-flow picture hold-classes worst-paths clock-power
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -166,6 +166,20 @@ worst-paths:
 	test -f $(PATHS_SPEF) || (echo "worst-paths: no parasitics $(PATHS_SPEF)"; exit 1)
 	$(call run_layout,scripts/worst_paths.tcl,worst_paths)
 	sed -n '/^Worst setup endpoints/,$$p' $(LOGS_DIR)/worst_paths.log | tee $(REPORTS_DIR)/worst_paths.rpt
+
+# CLOCK POWER
+# The clock network's power of the final layout by class, at TT with the
+# activity of the last whole sign-off, against that sign-off's figure.
+CLOCK_POWER_SIGNOFF ?= build/signoff/dde
+clock-power: export POWER_DB := $(FINAL_DB)
+clock-power: export POWER_SPEF := $(RESULTS_DIR)/6_final.spef
+clock-power: export POWER_ACTIVITY := $(CLOCK_POWER_SIGNOFF)/activity/activity.tcl
+clock-power: export POWER_SIGNOFF := $(CLOCK_POWER_SIGNOFF)/report.json
+clock-power:
+	test -f $(POWER_SPEF) || (echo "clock-power: no parasitics $(POWER_SPEF)"; exit 1)
+	test -f $(POWER_ACTIVITY) || (echo "clock-power: no activity $(POWER_ACTIVITY); run the sign-off first"; exit 1)
+	$(call run_layout,scripts/clock_power.tcl,clock_power)
+	sed -n '/^Clock network power/,$$p' $(LOGS_DIR)/clock_power.log | tee $(REPORTS_DIR)/clock_power.rpt
 
 include tests/tests.mk
 include tests/checks.mk
