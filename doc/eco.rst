@@ -1,14 +1,32 @@
-Release 1.2 ECO
-===============
+ECO procedure
+=============
 
-Release 1.2 adds ``STATUS.FRAME_SENT`` (see :doc:`interface` and the
-section "Frame sent" of :doc:`specification`) as a functional ECO on the
-routed database of release 1.1. The RTL, the constraints, the testbench and
-the flow of release 1.1 stay as they are, so that ``make`` rebuilds its
-database exactly. The change to the RTL and to the testbench is kept as two
-patches in ``eco/``, which ``make`` applies to a copy under
-``build/eco/src``. Release 1.1 has no spare cells, so the ECO may use every
-layer: new cells take free sites, and no cell of the start database moves.
+A functional change to a released layout is made as an ECO on that
+release's routed database. The RTL, constraints, testbench and flow of the
+release stay as they are, so that ``make`` rebuilds its database exactly.
+The change brings four files, which ``eco/eco.mk`` expects:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``eco/rtl.patch``
+     - the change to ``rtl/``
+   * - ``eco/tb.patch``
+     - the change to ``tb/``, written from the changed interface
+   * - ``eco/design.json``
+     - the design file of the patched copy under ``build/eco/src``
+   * - ``signoff/dde_eco.toml``
+     - the ECO's sign-off configuration: the same limits, a ``[frozen]``
+       table on the release's routed database and the ECO's own targets
+
+Without them the ECO targets stop with a message. Release 1.2 was made
+this way on release 1.1, which had no spare cells, so it placed new cells
+on free sites of every layer (commit ``ad1f6dd`` holds its patches and
+configuration). From release 1.3 the layout carries spare clusters (see the
+section "Spare cells" of :doc:`specification`), and the next change is to
+be made in the metal and via layers alone.
 
 Stages
 ------
@@ -49,7 +67,7 @@ Netlist edits
 
 Registers keep their names from synthesis to the layout, but gates and
 nets do not. We therefore simulate the patched netlist and the routed
-netlist of release 1.1 on the same 4,096 random patterns, with the same
+netlist of the release on the same 4,096 random patterns, with the same
 values at every register, input port and SRAM output, and with
 ``scan_en`` and ``test_mode`` held low. A net of the patched netlist is
 paired with a net of the layout when both have the same values in every
@@ -68,7 +86,7 @@ without a load after it. A register of a one-bit bus that the patch widens
 (``u_count_st2.out_data`` becomes ``u_count_st2.out_data[0]``) keeps its
 old name in the layout and pairs with the new one.
 
-For release 1.2 this gives 24 new registers, one changed endpoint
+For release 1.2 this gave 24 new registers, one changed endpoint
 (``u_axi_regs.s_axi_rdata[1]``), 91 new gates and 6 removed cells: the
 three gates and three delay cells of the old cone of ``s_axi_rdata[1]``.
 The pairing rests on simulation and is no proof. After the edit the same
@@ -112,48 +130,66 @@ touch met hold at sign-off, and their padding would count as changed
 cells. In release 1.2 one pin needed a delay cell: ``s_axi_rdata[1]``,
 whose old cone carried three.
 
+Metal-only changes
+------------------
+
+With spares the edit step maps each new cell onto a spare of its kind in
+the nearest cluster instead of creating it, and moves no cell. The patched
+netlist is first synthesized with only the cluster's cell kinds allowed,
+and the registers follow the recipe of the specification (reset term in
+the data input, hold mux for an enabled register, an inverter for
+``QN``). The edit then disconnects the spare's inputs from the tie net,
+connects them and its output, renames a flop taken into a bus station into
+the station's hierarchy and leaves clock, scan enable and chain as they
+are. Routing uses M2 to M7 as before, and the ``[frozen]`` table then also
+holds the cells and their places. This mapping is not written yet: the
+scripts above create cells, as release 1.2 needed.
+
 Sign-off
 --------
 
-``signoff/dde_eco.toml`` includes the same limits as release 1.1
-(``signoff/dde.limits.toml``), names the patched copy's design file
-(``eco/design.json``) with the bench runs of release 1.1 and those of the
-change, and holds a ``[frozen]`` table whose start is the routed database
-of release 1.1 (as DEF). It keeps ports, pins, pin order, outline,
-placement and the clock tree, except for the 24 new registers, which are
-new sinks of the tree, and the six removed cells. Its own targets are:
+The ECO's configuration includes the release's limits and names the
+patched copy's design file, with the release's bench runs and those of the
+change. Its ``[frozen]`` table starts from the release's routed database
+(as DEF) and keeps ports, pins, pin order, outline, placement and the clock
+tree, except for the cells that the change adds or removes, which it
+lists. Release 1.2 set these targets:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - target
-     - reason
+     - result
    * - ``cells_added``
      - at most 200
-     - 24 registers and about 100 gates from the plan
+     - 116
    * - ``cells_removed``
      - at most 20
-     - the old cone of ``s_axi_rdata[1]``
+     - 6
    * - ``cells_moved``
      - 0
-     - no start cell moves
+     - 0
    * - ``nets_rerouted``
      - at most 400
-     - the nets of the new cells, and the clock leaves, scan enables and
-       chain joins they meet
+     - 348
 
-``make signoff`` rebuilds release 1.1 and signs it off, and then builds and
-signs off the ECO with the project's own checks on its netlist and layout.
+``make eco-signoff`` runs the sign-off on that configuration and the
+project's own checks on the ECO's netlist and layout: the proof of the
+patched synthesis against the patched RTL, the ECO check's bad netlist,
+the four-state reset check, scan shift through every chain, the SLVT
+share, the floorplan check (with a chain spread for the new registers),
+the bus report and the view check. Once a change exists, ``make signoff``
+should run it after the release's own sign-off.
 
 Limits
 ------
 
-- The names of the removed cells in the ``[frozen]`` table are those of the
-  rebuilt release 1.1, which repeats exactly at ``THREADS=8``. A rebuild at
+- The names of removed cells in a ``[frozen]`` table are those of the
+  rebuilt release, which repeats exactly at ``THREADS=8``. A rebuild at
   another thread count may give other names, and the table then fails.
-- The ECO needs the routed database of release 1.1, about half an hour of
-  the main flow, so CI runs only the ECO's bench on the patched RTL.
+- The ECO needs the release's routed database, so CI can run only the
+  ECO's bench on the patched RTL.
 - The proof tool finds no relation between the registers of the patched
   RTL and the routed netlist, and ends undecided there. The routed netlist
   rests on the sign-off's own proof against the patched netlist of

@@ -37,19 +37,18 @@ shapes, edges and order) and the two models to flat timing of the routed
 block at their corners, within 2 % or 2 ps. The sign-off compares the
 committed LEF and models with the ones just built.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 adds ``STATUS.FRAME_SENT`` (see :doc:`interface`) as an ECO on
-the routed layout of release 1.1 (:doc:`eco`). No port, pin, layer or
-outline changes, and the LEF abstract of release 1.1 (``views/dde.lef``)
-serves release 1.2 unchanged, as the ECO's sign-off checks. The routed
-GDS, netlist, SPEF and SDC come from ``build/eco/flow`` in place of
-``build/flow``, and the Liberty models are ``eco/views/dde_ss.lib`` and
-``eco/views/dde_ff.lib``. The clock tree keeps its buffers and places, so
-the insertion delays below hold for both releases. Software that waits for
-a frame's descriptors polls ``STATUS.FRAME_SENT`` and clears it by writing
-1 to bit 1.
+Release 1.3 is a new base layout of the design of release 1.2, with
+``STATUS.FRAME_SENT`` (see :doc:`interface`) in the RTL, spare clusters
+for later metal-only changes, and the plan's hold margins. No port, pin,
+layer or outline changes, and the LEF abstract is byte-identical to that
+of releases 1.1 and 1.2 (``cmp`` of the rebuilt ``dde.lef`` with the
+committed one). The Liberty models change, and so do the clock insertion
+delays below. Software that waits for a frame's descriptors polls
+``STATUS.FRAME_SENT`` and clears it by writing 1 to bit 1. Release 1.2's
+views and layout come from its own commit (see the README).
 
 Pins
 ----
@@ -95,13 +94,14 @@ Clocks and resets
   between the two pins, added to the uncertainty between the clocks. The
   top must hold the skew between the two pins within 20 ps at every corner.
 - The models contain the clock insertion delay as clock-tree arcs of the
-  clock pins. From ``clk`` the registers are reached after 294 to 325 ps
-  at SS and 208 to 225 ps at FF (latest arrival, rising edge, over the
-  input slew range), and the SRAMs, which are clocked early, from 132 ps
-  at SS and 100 ps at FF. ``s_axi_aclk`` is delayed inside the block to
-  match at FF: 289 to 309 ps at SS and 193 to 202 ps at FF. The top
-  balances its tree to these figures. Release 1.0 had 348 to 393 ps and
-  227 to 251 ps on ``clk``, so a top built for it must be balanced again.
+  clock pins. From ``clk`` the registers are reached after 285 to 316 ps
+  at SS and 200 to 217 ps at FF (latest arrival, rising edge, over the
+  input slew range), and the SRAMs, which are clocked early, from 139 ps
+  at SS and 99 ps at FF. ``s_axi_aclk`` is delayed inside the block to
+  match at FF: 280 to 299 ps at SS and 186 to 194 ps at FF. The top
+  balances its tree to these figures. Releases 1.1 and 1.2 had 294 to
+  325 ps and 208 to 225 ps on ``clk``, and release 1.0 348 to 393 ps and
+  227 to 251 ps, so a top built for them must be balanced again.
 - ``rst_n`` is asynchronous and synchronized inside. ``s_axi_aresetn`` is
   synchronous to ``s_axi_aclk`` and must meet the AXI input budget.
 - The matcher shares ``rst_n``. A core reset can cut a descriptor between
@@ -194,7 +194,7 @@ What the top must check
 - Flat timing of the block's ports with the neighbours, since the models
   were checked against the block alone. Flat timing at the top can read
   hold inside the block a few picoseconds worse than the block alone, and
-  the block's hold slack at FF is +9.5 ps (r14).
+  the block's hold slack at FF is +9.4 ps (r29).
 
 Descriptor seams
 ----------------

@@ -278,3 +278,13 @@ hold is not judged there. Overflow and DRC counts need a routed design.
      - 116 cells added, 6 removed, 0 moved; 49,270 cells
      - :doc:`r28_recorded_signoff`
 
+   * - r29
+     - whole sign-off of the 1.3 layout (working build); failed only on
+       ``rebuilt`` before the new models were committed
+     - +30.0
+     - 0
+     - +9.4
+     - 0
+     - 0 (stock markers only)
+     - 864 spare cells; 50,119 cells
+     - :doc:`r29_spares_layout`
