@@ -137,13 +137,13 @@ check-floorplan-cases: $(CHECK_DEF)
 	done
 
 # CI
-# Synthesis, floorplan, global placement with the scan stitch and detailed
-# placement, then the proof of the placed netlist, the early sign-off and the
-# floorplan check. Detailed placement takes seconds and gives the checks
-# cells on rows.
+# Synthesis, floorplan, global placement, spares with the scan stitch and
+# detailed placement, then the proof of the placed netlist, the early
+# sign-off and the floorplan check with its bad inputs. Detailed placement
+# takes seconds and gives the checks cells on rows.
 ci-flow:
 	$(MAKE) place
-	$(MAKE) equivalence early check-floorplan
+	$(MAKE) equivalence early check-floorplan check-floorplan-cases
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
