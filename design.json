@@ -69,8 +69,8 @@
       "+test=markers",
       "+test=registers",
       "+test=ready_toggle",
-      "+test=frame_sent",
-      "+test=frame_sent_cuts"
+      "+test=frame_sent +then=frame_sent_edges",
+      "+test=frame_sent_cuts +then=frame_sent_resets"
     ],
     "timescale": "1ns/1ps"
   },

@@ -38,6 +38,15 @@ hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "the scan chains are stitched after global placement; the RTL leaves scan_in unread and ties scan_out low"
 
+# A bench of the RTL alone with scan_en raised over a few pixels: the SRAM
+# chip enables are held off, so the bank accesses of those cycles are lost and
+# the descriptors near them differ from the model, while all others match. It
+# reaches the chip enables' scan_en term, which the twelve runs hold low.
+[[extra_bench]]
+top = "dde_tb"
+files = ["tb/dde_tb.sv"]
+plusargs = ["+test=scan_en"]
+
 [vars]
 results = "build/flow/results"         # -D results=FOLDER for a kept copy of a layout
 

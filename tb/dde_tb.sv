@@ -17,6 +17,13 @@ module dde_tb;
   localparam int SENT_LATENCY = 6;        // clk edges from a frame's last beat to the earliest edge that sets FRAME_SENT
   localparam int END_HOLD = 1600;         // cycles a frame's last beat waits at the port
   localparam int ENTERED_MIN = 100;       // pixels of the next frame taken while it waits
+  localparam int SCAN_DRAIN = 400;        // cycles for the input buffer and the banks to go quiet before scan_en rises
+  localparam int SCAN_TAIL = 200;         // cycles scan_en stays high after the last pixel of its window
+  localparam int SCAN_PIXELS = 4;         // pixels taken while scan_en is high
+  localparam int SCAN_ROW = 17;           // strip row and column of the first of them, in strip 1 of frame 0
+  localparam int SCAN_COLUMN = 44;
+  localparam int SCAN_REACH_LEFT = 18;    // strip columns a lost bank access can reach, left and right
+  localparam int SCAN_REACH_RIGHT = 12;
 
   // REGISTER MAP
   localparam logic [7:0] ADDR_FRAME_SIZE = 8'h00;
@@ -251,6 +258,15 @@ module dde_tb;
   int frame_sent_edge;
   int held_from_cycle;
   int held_pixels;
+
+  // chained tests and the scan_en run
+  string own_test_name;
+  bit own_test_busy;
+  string then_name;
+  bit scan_free_mem [TAGS_MAX];          // descriptor whose bytes a scan_en window leaves free
+  int scan_changed_beats;
+  int scan_changed_descriptors;
+  int scan_last_changed;
 
   // port monitor
   bit stall_pending;
@@ -1154,6 +1170,16 @@ module dde_tb;
     if (desc_last !== (beat_in_descriptor == 7))
       fail($sformatf("descriptor %0d (%0d, %0d) beat %0d has desc_last %b",
                      descriptor, tag >> 10, tag & 32'h3FF, beat_in_descriptor, desc_last));
+    // bytes that a scan_en window leaves free
+    if (scan_free_mem[descriptor]) begin
+      if (desc_data !== beat_mem[expected_beat]) begin
+        scan_changed_beats++;
+        if (scan_last_changed != descriptor)
+          scan_changed_descriptors++;
+        scan_last_changed = descriptor;
+      end
+      beat_mem[expected_beat] = desc_data;
+    end
     if (desc_data !== beat_mem[expected_beat])
       fail($sformatf("descriptor %0d (%0d, %0d) beat %0d data %032h, expected %032h",
                      descriptor, tag >> 10, tag & 32'h3FF, beat_in_descriptor, desc_data, beat_mem[expected_beat]));
@@ -2306,6 +2332,336 @@ module dde_tb;
     finish_stream(4000, 0, 3);
   endtask
 
+  // FRAME SENT EDGES
+  task automatic wait_until(input int target_cycle);
+    while (cycle < target_cycle)
+      @(negedge clk);
+  endtask
+
+  // Reads of up to four registers, the first address in the lowest byte, at
+  // first_cycle and every four cycles after it, as close as the slave takes
+  // reads.
+  task automatic reads_from(input int first_cycle, input int count, input logic [31:0] addresses,
+                            input string what);
+    for (int index = 0; index < count; index++)
+      access_at(-1, first_cycle + 4 * index, addresses[8 * index +: 8], what);
+  endtask
+
+  task automatic wait_frame_end_after(input int since, input int limit, input string what);
+    last_progress_cycle = cycle;
+    while (frame_end_cycle <= since && cycle < since + limit)
+      @(negedge clk);
+    if (frame_end_cycle <= since) begin
+      fail($sformatf("no last beat of a frame taken within %0d cycles of cycle %0d %s", limit, since, what));
+      finish_run();
+    end
+  endtask
+
+  // The source stops at the end of the frame, so that nothing follows the
+  // held beat.
+  task automatic hold_frame_end(input int frame);
+    stop_at_frame_end(frame);
+    source_end = frame + 1 < stream_frames ? stream_first_pixel[frame + 1] : stream_pixels;
+    wait_frame_end_held();
+  endtask
+
+  // Frames 0 to 3 are three strips of 144 x 24, frames 4 to 6 single strips
+  // of 64 x 20. Frame 1 starts with a frame start whose bit 13 is wrong, and
+  // frame 3 has bits 15:14 set on its second pixel, both while the last strip
+  // of the frame before flushes. Frames 5 and 6 end with FRAME_SENT still set
+  // by frame 4, and after frame 6 the bit is cleared with no frame to follow.
+  task automatic run_frame_sent_edges();
+    int errors_before;
+    int frames_before;
+    int last_pixel;
+    string what;
+    watchdog_limit = cycle + 300000;
+    errors_before = marker_errors;
+    frames_before = marker_frames;
+    load_stream("strips");
+    append_case("strips");
+    for (int copy = 0; copy < 3; copy++)
+      append_case("single");
+    pixel_mem[stream_first_pixel[1]] ^= 16'h2000;
+    pixel_mem[stream_first_pixel[3] + 1] |= 16'h4000;
+    cut_frame(1, 0, 1'b0);
+    cut_frame(3, 1, 1'b0);
+    start_frames(FLOW_ALWAYS, FLOW_ALWAYS);
+    source_end = stream_first_pixel[4];
+    stop_polling();
+    register_write(ADDR_STATUS, FRAME_SENT_BIT | MARKER_ERROR_BIT);
+    check_register(ADDR_STATUS, "after writing bits 0 and 1");
+
+    // marker error after the last pixel of frames 0 and 2
+    for (int frame = 0; frame <= 2; frame += 2) begin
+      what = frame == 0 ? "after a frame start whose check failed right after the last pixel"
+                        : "after an error on the second pixel of the next frame";
+      wait_pixels(stream_first_pixel[frame + 1]);
+      last_pixel = last_pixel_cycle;
+      wait_frame_end_after(last_pixel, 20000, what);
+      if (marker_errors != errors_before + 1 + frame / 2)
+        fail($sformatf("bench model counted %0d marker errors %s, expected %0d", marker_errors, what,
+                       errors_before + 1 + frame / 2));
+      else if (drop_start_cycle <= last_pixel || drop_start_cycle >= frame_end_cycle)
+        fail($sformatf("marker error at cycle %0d not between the last pixel (cycle %0d) and the last beat (cycle %0d) of frame %0d",
+                       drop_start_cycle, last_pixel, frame_end_cycle, frame));
+      $display("frame %0d: last pixel at cycle %0d, marker error at cycle %0d, last beat at cycle %0d",
+               frame, last_pixel, drop_start_cycle, frame_end_cycle);
+      reads_from(frame_sent_edge, 3, {8'd0, ADDR_MARKER_ERRORS, ADDR_STATUS, ADDR_STATUS},
+                 {"from the edge that sets FRAME_SENT, ", what});
+      register_write(ADDR_STATUS, FRAME_SENT_BIT | MARKER_ERROR_BIT);
+      check_register(ADDR_STATUS, "after writing bits 0 and 1");
+    end
+
+    // geometry of frame 4 once the words of frame 3 are dropped
+    wait_pixels(stream_first_pixel[4]);
+    program_frame_geometry(4);
+    source_end = stream_pixels;
+
+    // FRAME_SENT set by frame 4 and read at the setting edges of frames 5 and 6
+    wait_frame_end_after(cycle, 20000, "of frame 4");
+    reads_from(frame_sent_edge, 2, {16'd0, ADDR_STATUS, ADDR_STATUS}, "at and after the edge that sets FRAME_SENT");
+    for (int frame = 5; frame <= 6; frame++) begin
+      stop_at_frame_end(frame);
+      wait_frame_end_held();
+      release_frame_end(frame % 2, frame == 5);
+      reads_from(frame_sent_edge - 4, 3, {8'd0, ADDR_STATUS, ADDR_STATUS, ADDR_STATUS},
+                 $sformatf("around the setting edge of frame %0d, with FRAME_SENT set since frame 4", frame));
+    end
+
+    // clear with no frame after it
+    access_at(frame_sent_edge + 100, -1, ADDR_STATUS, "100 cycles after FRAME_SENT was set");
+    repeat (4) begin
+      wait_cycles(2500);
+      reads_from(axi_edge_from(cycle + 2), 2, {16'd0, ADDR_DESCRIPTORS, ADDR_STATUS},
+                 "with no frame since FRAME_SENT was cleared");
+    end
+
+    finish_stream(4000, errors_before + 2, frames_before + 5);
+  endtask
+
+  // RESETS AT A FRAME END
+  // The interface fixes the outcome near the end of an AXI reset: the bit is
+  // set at the setting edge unless that edge samples s_axi_aresetn low. The
+  // shared model leaves a set after the reset free and drops a beat taken in
+  // it, so the frame's event is put back as a set.
+  function automatic void frame_sent_after_axi_reset(input int beat_cycle);
+    for (int index = frame_sent_events.size() - 1; index >= 0; index--)
+      if (frame_sent_events[index].beat_cycle == beat_cycle
+          && (frame_sent_events[index].kind == SENT_SET || frame_sent_events[index].kind == SENT_FREE))
+        frame_sent_events.delete(index);
+    frame_sent_event(axi_edge_from(beat_cycle + SENT_LATENCY), SENT_SET, beat_cycle);
+  endfunction
+
+  // s_axi_aresetn is sampled low at the edges from first_low to
+  // release_edge - 2 and high again at release_edge. The held last beat is
+  // taken at the end of beat_cycle, and STATUS is read at first_read and
+  // twice more, four cycles apart.
+  task automatic axi_reset_around_beat(input int beat_cycle, input int first_low, input int release_edge,
+                                       input int first_read);
+    string where;
+    where = $sformatf("(last beat at the end of cycle %0d, s_axi_aresetn low at the edges that end cycles %0d to %0d)",
+                      beat_cycle, first_low, release_edge - 2);
+    if (first_low % 2 != 0 || release_edge % 2 != 0 || first_low >= release_edge || cycle >= first_low - 1
+        || cycle >= beat_cycle)
+      fail($sformatf("AXI reset planned too late or off the s_axi_aclk edges %s", where));
+    sink_release_cycle = beat_cycle;
+    wait_until(first_low - 1);
+    s_axi_aresetn = 1'b0;
+    wait_until(release_edge - 1);
+    s_axi_aresetn = 1'b1;
+    model_axi_reset();
+    if (beat_cycle < release_edge) begin
+      wait_until(beat_cycle + 1);
+      frame_sent_after_axi_reset(beat_cycle);
+    end
+    reads_from(first_read, 3, {8'd0, ADDR_STATUS, ADDR_STATUS, ADDR_STATUS}, {"after an AXI reset ", where});
+    sink_stop_beat = -1;
+    if (frame_end_cycle != beat_cycle)
+      fail($sformatf("the last beat of a frame was not taken at the end of cycle %0d", beat_cycle));
+    $display("AXI reset %s: FRAME_SENT due at the end of cycle %0d, reads from cycle %0d expect %0d %0d %0d", where,
+             frame_sent_edge, first_read, frame_sent_at(first_read), frame_sent_at(first_read + 4),
+             frame_sent_at(first_read + 8));
+  endtask
+
+  // The core reset takes effect at the end of effect_cycle, the third edge
+  // after rst_n falls.
+  task automatic core_reset_around_beat(input int beat_cycle, input int effect_cycle);
+    string where;
+    where = $sformatf("(last beat at the end of cycle %0d, core reset at the end of cycle %0d)", beat_cycle,
+                      effect_cycle);
+    if (cycle >= beat_cycle || effect_cycle - 3 < beat_cycle)
+      fail($sformatf("core reset planned too late %s", where));
+    sink_release_cycle = beat_cycle;
+    wait_until(effect_cycle - 3);
+    core_reset_assert();
+    if (cycle != effect_cycle - 2)
+      fail($sformatf("rst_n fell in cycle %0d, planned for cycle %0d", cycle, effect_cycle - 2));
+    sink_stop_beat = -1;
+    if (frame_end_cycle != beat_cycle)
+      fail($sformatf("the last beat of a frame was not taken at the end of cycle %0d", beat_cycle));
+    reads_from(axi_edge_from(cycle + 4), 2, {16'd0, ADDR_STATUS, ADDR_STATUS}, {"in a core reset ", where});
+    rst_n = 1'b1;
+    while (rise_edges < 6)
+      @(negedge clk);
+    sink_hold = 1'b0;
+    source_hold = 1'b0;
+    check_counters({"after a core reset ", where});
+    $display("core reset %s: FRAME_SENT due at the end of cycle %0d, %0s", where, frame_sent_edge,
+             frame_sent_at(cycle) == 2 ? "free" : "set");
+  endtask
+
+  // Frames 0 to 13 are single strips of 64 x 20, each sent on its own. The
+  // last beats of frames 0 to 9 are taken around the end of an AXI reset,
+  // those of frames 10 to 12 before a core reset that takes effect at or just
+  // after the setting edge.
+  task automatic run_frame_sent_resets();
+    int beat_offset [10];
+    int low_offset [10];
+    int read_offset [10];
+    int release_edge;
+    int beat_cycle;
+    watchdog_limit = cycle + 400000;
+
+    // Offsets from the edge that samples s_axi_aresetn high again: beats 10
+    // to 8 cycles before it set nothing, beats 7 and 6 before it set the bit
+    // at that edge. The reads start one or two s_axi_aclk cycles after it, so
+    // that each setting edge is placed exactly. The last two have the reset
+    // at one edge only, at the setting edge and just before it.
+    beat_offset = '{-10, -9, -8, -7, -6, -4, 0, 1, -8, -7};
+    low_offset = '{-12, -12, -12, -12, -12, -12, -12, -12, -2, -2};
+    read_offset = '{2, 2, 2, 2, 2, 4, 4, 2, 2, 2};
+    load_stream("single");
+    for (int copy = 0; copy < 13; copy++)
+      append_case("single");
+    start_frames(FLOW_ALWAYS, FLOW_ALWAYS);
+    source_end = stream_first_pixel[1];
+    stop_polling();
+    register_write(ADDR_STATUS, FRAME_SENT_BIT | MARKER_ERROR_BIT);
+    check_register(ADDR_STATUS, "after writing bits 0 and 1");
+
+    // AXI reset around the last beat
+    foreach (beat_offset[frame]) begin
+      hold_frame_end(frame);
+      release_edge = axi_edge_from(cycle + 40);
+      axi_reset_around_beat(release_edge + beat_offset[frame], release_edge + low_offset[frame], release_edge,
+                            release_edge + read_offset[frame]);
+      program_frame_geometry(frame + 1);
+      register_write(ADDR_STATUS, FRAME_SENT_BIT);
+      check_register(ADDR_STATUS, "after writing bit 1");
+    end
+
+    // core reset at the setting edge of an odd beat (set), of an even beat
+    // (free), and one edge after that of an even beat (set)
+    for (int frame = 10; frame <= 12; frame++) begin
+      hold_frame_end(frame);
+      beat_cycle = axi_edge_from(cycle + 20) + (frame == 10);
+      core_reset_around_beat(beat_cycle, axi_edge_from(beat_cycle + SENT_LATENCY) + (frame == 12));
+      register_write(ADDR_STATUS, FRAME_SENT_BIT);
+      check_register(ADDR_STATUS, "after writing bit 1");
+    end
+
+    source_end = stream_pixels;
+    wait_frame_end_after(cycle, 20000, "of the frame after the core resets");
+    reads_from(frame_sent_edge, 2, {16'd0, ADDR_STATUS, ADDR_STATUS}, "after the core resets");
+    finish_stream(4000, 0, 1);
+  endtask
+
+  // SCAN ENABLE
+  // The SRAM chip enables are held off while scan_en is high, so the bank
+  // accesses of those cycles are lost. The window holds the slots of
+  // SCAN_PIXELS pixels of strip 1 of frame 0 and nothing else: the source
+  // pauses first until the input buffer and the banks are quiet. Their
+  // accesses touch strip columns from 4 left of the first pixel (the cell
+  // write of item n - 4W - 4) to the last pixel, and the gathers of their
+  // slots are of row SCAN_ROW - 10, which is not emitted. A luma word reaches
+  // descriptors 10 columns away and a cell or magnitude word 6, so only
+  // descriptors of that strip from SCAN_REACH_LEFT columns left of the window
+  // to SCAN_REACH_RIGHT right of it are free, with margin for the front end's
+  // column lag. At least one of them must differ from the model, and every
+  // other descriptor, of that strip and of the later strip and frame, must
+  // match it.
+  task automatic run_scan_en();
+    int strip_width;
+    int first_pixel;
+    int strip_origin;
+    int low_column;
+    int high_column;
+    int scan_from;
+    int frame_column;
+    int scan_free_descriptors;
+    watchdog_limit = cycle + 300000;
+    load_stream("strips");
+    strip_width = stream_strip[0];
+    strip_origin = strip_start(stream_width[0], strip_width, 1);
+    first_pixel = stream_first_pixel[0] + stream_height[0] * strip_width + SCAN_ROW * strip_width + SCAN_COLUMN;
+    low_column = strip_origin + SCAN_COLUMN - SCAN_REACH_LEFT;
+    if (low_column < strip_origin + strip_first_column(stream_width[0], strip_width, 1))
+      low_column = strip_origin + strip_first_column(stream_width[0], strip_width, 1);
+    high_column = strip_origin + SCAN_COLUMN + SCAN_PIXELS - 1 + SCAN_REACH_RIGHT;
+    if (high_column > strip_origin + strip_width - 10)
+      high_column = strip_origin + strip_width - 10;
+    if (SCAN_ROW - 10 >= 9 || SCAN_COLUMN - SCAN_REACH_LEFT < 0 || SCAN_COLUMN + SCAN_PIXELS > strip_width)
+      fail("scan_en window outside strip 1 or with emitted gathers");
+
+    // Every frame column is emitted once, so the tag's column finds the strip.
+    scan_free_descriptors = 0;
+    for (int index = stream_first_descriptor[0]; index <= stream_last_descriptor(0); index++) begin
+      frame_column = int'(tag_mem[index] >> 10);
+      scan_free_mem[index] = frame_column >= low_column && frame_column <= high_column;
+      if (scan_free_mem[index])
+        scan_free_descriptors++;
+    end
+    scan_changed_beats = 0;
+    scan_changed_descriptors = 0;
+    scan_last_changed = -1;
+
+    start_frames(FLOW_ALWAYS, FLOW_ALWAYS);
+    source_end = first_pixel;
+    wait_pixels(first_pixel);
+    wait_cycles(SCAN_DRAIN);
+    scan_en = 1'b1;
+    scan_from = cycle;
+    wait_cycles(8);
+    source_end = first_pixel + SCAN_PIXELS;
+    wait_pixels(source_end);
+    wait_cycles(SCAN_TAIL);
+    scan_en = 1'b0;
+    $display("scan_en high from cycle %0d to %0d over pixels %0d to %0d of strip 1, row %0d", scan_from, cycle,
+             SCAN_COLUMN, SCAN_COLUMN + SCAN_PIXELS - 1, SCAN_ROW);
+    wait_cycles(16);
+    source_end = stream_pixels;
+
+    finish_stream(4000, 0, stream_frames);
+    $display("%0d of %0d descriptors in frame columns %0d to %0d differ from the model (%0d beats)",
+             scan_changed_descriptors, scan_free_descriptors, low_column, high_column, scan_changed_beats);
+    if (scan_changed_descriptors == 0)
+      fail("no descriptor near the columns of the scan_en window differs, so its bank accesses were not lost");
+  endtask
+
+  // OWN TESTS
+  // These run in a process of their own, so that the build compiles their
+  // inlined tasks apart from the main process.
+  task automatic run_own_test(input string name);
+    own_test_name = name;
+    own_test_busy = 1'b1;
+    wait (!own_test_busy);
+  endtask
+
+  initial begin : own_tests
+    @(posedge clk);
+    forever begin
+      wait (own_test_busy);
+      case (own_test_name)
+        "frame_sent_edges": run_frame_sent_edges();
+        "frame_sent_resets": run_frame_sent_resets();
+        "scan_en": run_scan_en();
+        default: fail($sformatf("unknown test %s", own_test_name));
+      endcase
+      own_test_busy = 1'b0;
+    end
+  end
+
   // MAIN
   initial begin : main
     failures = 0;
@@ -2411,6 +2767,14 @@ module dde_tb;
     frame_sent_edge = -1;
     held_from_cycle = 0;
     held_pixels = 0;
+    own_test_name = "";
+    own_test_busy = 1'b0;
+    then_name = "";
+    foreach (scan_free_mem[i])
+      scan_free_mem[i] = 1'b0;
+    scan_changed_beats = 0;
+    scan_changed_descriptors = 0;
+    scan_last_changed = -1;
 
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
@@ -2440,8 +2804,16 @@ module dde_tb;
       "ready_toggle": run_ready_toggle();
       "frame_sent": run_frame_sent();
       "frame_sent_cuts": run_frame_sent_cuts();
+      "frame_sent_edges", "frame_sent_resets", "scan_en": run_own_test(test_name);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+
+    // A second test with +then goes on from the state the first left.
+    if ($value$plusargs("then=%s", then_name)) begin
+      $display("test %s follows at cycle %0d", then_name, cycle);
+      test_name = {test_name, " then ", then_name};
+      run_own_test(then_name);
+    end
     finish_run();
   end
 
