@@ -235,8 +235,12 @@ r25 the release run.
      - The interface states the rule at the setting edge: the bit is set
        there unless that edge samples ``s_axi_aresetn`` low.
      - ``+test=frame_sent_cuts`` (a last beat taken inside an AXI reset,
-       nothing set). Beats at offsets just before the reset ends are not
-       run yet
+       nothing set); ``+test=frame_sent_cuts +then=frame_sent_resets``
+       (last beats at eight offsets from 10 cycles before to 1 after the
+       edge that samples ``s_axi_aresetn`` high again, and two with the
+       reset at one edge only, at and just before the setting edge; a core
+       reset at and one edge after the setting edge), passing in the bench
+       check of the tree of commit 066fd5b
    * - E-2
      - A marker error right after a frame's last pixel (a frame start that
        fails its check, or an error on the next frame's second pixel) had
@@ -246,9 +250,12 @@ r25 the release run.
        strips or while a strip takes pixels, so the finished frame's flush
        runs in full and its last descriptor sets the bit; a row in the
        interface.
-     - not run yet for a frame's last strip. The controller's rule rests
-       on ``+test=markers``, whose abort mark arrives while the previous
-       strip flushes
+     - ``+test=frame_sent +then=frame_sent_edges``: frames of three
+       strips, each followed by a marker error while its last strip
+       flushes, once as a frame start that fails its check two cycles
+       after the last pixel and once as an error on the next frame's
+       second pixel; the bit set by the last descriptor and the error
+       counted. Also ``+test=markers``
    * - E-3
      - "Once ``FRAME_SENT`` reads set, ``DESCRIPTORS`` counts the last
        descriptor" is false after a core reset, which clears the counter
@@ -281,8 +288,11 @@ r25 the release run.
        was already set by an earlier frame.
      - minor
      - The interface says the value from before the set.
-     - ``+test=frame_sent`` (a clear one edge before the set). A read at
-       the setting edge with the bit still set is not run yet
+     - ``+test=frame_sent`` (a clear one edge before the set);
+       ``+test=frame_sent +then=frame_sent_edges`` (reads before, at and
+       after the setting edges of two frames with the bit still set by an
+       earlier frame, and a clear with no later frame, read for 10,000
+       cycles)
    * - E-7
      - ``FRAMES`` was said to step ten rows before the last descriptor
        (about one strip row and the lanes' latency, 641 cycles at

@@ -26,7 +26,8 @@ What runs
        their bound), register block, output FIFO, input unit, cell
        wrappers; slice, gather and lanes at 16 and 8 lanes
    * - testbench
-     - ``tb/dde_tb.sv``, ten runs (twelve from release 1.2, see below)
+     - ``tb/dde_tb.sv``, twelve runs; the two frame-sent runs go on with a
+       second test named by ``+then=`` (see below)
      - every beat and tag of the workload, gaps and stalls, idle flush,
        strip width 128, each reset alone, marker errors, registers and
        collisions, ``desc_ready`` toggling; pixel rate
@@ -35,6 +36,13 @@ What runs
      - both latency bounds in clock cycles, the flush length, no access
        collision in a cell bank, no overflow of the lanes' storage or the
        output FIFO
+   * - extra bench
+     - ``[[extra_bench]]`` in ``signoff/dde.toml``: ``tb/dde_tb.sv`` with
+       ``+test=scan_en``
+     - ``scan_en`` raised on the RTL over the slots of four pixels: the
+       SRAM chip enables are held off, descriptors near those columns must
+       differ from the model and all others match. It counts for coverage
+       and mutants while working, not at a release
    * - sign-off
      - ``make bench-signoff``
      - the testbench in the sign-off's simulator, coverage of lines and
@@ -84,9 +92,13 @@ port in any functional test we can write:
    * - ``dde_output`` occupancy bit 13 never cleared
      - at 16 lanes the beats of a descriptor arrive on consecutive cycles,
        so the FIFO is never empty with its read pointer inside a group
-   * - SRAM chip enable not gated by ``scan_en``
-     - a scan-mode feature; raising ``scan_en`` in the testbench would shift
-       the chains of the netlist
+   * - SRAM chip enable not gated by ``scan_en`` (slice 2's cell bank)
+     - the design's twelve runs hold ``scan_en`` low, since raising it would
+       shift the chains of the netlist in the gate-level runs. The RTL-only
+       extra bench raises it, but it only asks that some descriptor near
+       the window differs: with this mutant 952 beats differ instead of
+       981, and the run passes. A better test would tie each bank's lost
+       accesses to the descriptors they feed; it is not written yet (miss)
    * - bit 8 of a stored cell value stuck at 0
      - no image gives a cell value of 256: the gradients of columns x and
        x + 2 share a pixel, which bounds a cell at 221 (the specification
@@ -163,13 +175,12 @@ project, and each must fail a check that passes without it:
    * - the descriptor station moved 50 um east in the routed DEF
      - the bus report
 
-Release 1.2
------------
+Frame-sent runs (from release 1.2)
+----------------------------------
 
-The ECO's configuration (``signoff/dde_eco.toml``) runs the sign-off on
-the patched copy: the testbench with ``eco/tb.patch``, which keeps every
-run of release 1.1 and adds the frame-sent runs, on the patched RTL, its
-netlists and the ECO's layout. The testbench patch was written from
+Release 1.2 ran the sign-off on a patched copy; from release 1.3 the
+testbench is release 1.1's with ``eco/tb.patch`` applied and further runs
+added, on the RTL that holds the change. The testbench patch was written from
 :doc:`interface` by someone other than the author of the RTL patch. It
 models ``STATUS.FRAME_SENT`` cycle by cycle and compares every ``STATUS``
 read of every run with the model at the edge that took the read address.
@@ -193,6 +204,15 @@ clears and resets at the edges that :doc:`interface` names:
        last strip, each bit cleared alone, a core reset in mid-frame and
        while a last beat waits, an AXI reset in mid-frame with an access in
        the first cycle after it, a last beat taken inside an AXI reset
+   * - ``+then=frame_sent_edges`` (after ``frame_sent``, from release 1.3)
+     - a marker error right after a frame's last pixel in its last strip,
+       in both forms; reads around the setting edge with the bit still set
+       by an earlier frame; a clear with no later frame
+   * - ``+then=frame_sent_resets`` (after ``frame_sent_cuts``, from
+       release 1.3)
+     - last beats at ten offsets around the end of an AXI reset, so that
+       the setting edge falls on each side of it; a core reset at and just
+       after the setting edge
 
 On the RTL of release 1.1 every run that completes a frame fails. The
 author of the testbench patch also wrote a version of the change of their
@@ -203,9 +223,18 @@ it, a set at every strip end or at the first beat, the next frame's
 geometry, ``DESCRIPTORS`` late, an event kept over an AXI reset). The
 bench caught every one. The coverage of the patched RTL is 811 of 811
 lines and 346 of 347 branches, and the mutants 26 of 30 and 18 of 20, the
-same six survivors as in release 1.1 and none in the new logic.
+same six survivors as in release 1.1 and none in the new logic. The
+runs added in release 1.3 were written from :doc:`interface` by someone
+other than the author of the RTL change. With them and the extra bench,
+the bench check of commit 066fd5b's tree gave 26 of 30 and 18 of 20
+(survivors: the descriptor station's data gate, occupancy bit 13, the
+``scan_en`` term of slice 2's cell bank, a stored cell bit; in control,
+the geometry valid bit's and a broadcast station's reset values). The
+twelve runs took 41 to 44 s together in that check, on a loaded machine,
+against the 40 s the sign-off asks for.
 
-The ECO adds two own checks. ``eco check`` simulates the edited netlist
+Release 1.2's ECO added two own checks, which stay in ``eco/`` for the
+next change. ``eco check`` simulates the edited netlist
 against the patched netlist of synthesis on 4,096 patterns after the
 edit; on the first ECO's netlist, which fed a station with the wrong bit,
 it failed, and ``make eco-check-cases`` fails it again on a netlist with
