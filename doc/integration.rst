@@ -194,7 +194,8 @@ What the top must check
 - Flat timing of the block's ports with the neighbours, since the models
   were checked against the block alone. Flat timing at the top can read
   hold inside the block a few picoseconds worse than the block alone, and
-  the block's hold slack at FF is +9.4 ps (r29).
+  the block's hold slack at FF is +9.4 ps (r29, and the same in the
+  recorded clean rebuild r30).
 
 Descriptor seams
 ----------------

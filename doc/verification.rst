@@ -96,9 +96,10 @@ port in any functional test we can write:
      - the design's twelve runs hold ``scan_en`` low, since raising it would
        shift the chains of the netlist in the gate-level runs. The RTL-only
        extra bench raises it, but it only asks that some descriptor near
-       the window differs: with this mutant 952 beats differ instead of
-       981, and the run passes. A better test would tie each bank's lost
-       accesses to the descriptors they feed; it is not written yet (miss)
+       the window differs: with this mutant 981 beats differ instead of
+       952, and the run passes. A test that ties each cell bank's lost
+       reads to the descriptors they feed was tried and does not run (see
+       below); the survivor stays a miss
    * - bit 8 of a stored cell value stuck at 0
      - no image gives a cell value of 256: the gradients of columns x and
        x + 2 share a pixel, which bounds a cell at 221 (the specification
@@ -231,7 +232,25 @@ the bench check of commit 066fd5b's tree gave 26 of 30 and 18 of 20
 ``scan_en`` term of slice 2's cell bank, a stored cell bit; in control,
 the geometry valid bit's and a broadcast station's reset values). The
 twelve runs took 41 to 44 s together in that check, on a loaded machine,
-against the 40 s the sign-off asks for.
+against the 40 s the sign-off asks for; in the recorded run r30 they took
+36.3 s, and 47 s in a bench check beside a layout run.
+
+A better test for the ``scan_en`` survivor was tried on release 1.3's
+tree and not kept. Its window moved to strip row 21, so that its four
+slots issue the gathers of emitted descriptors (row 11) whose cells were
+all stored before ``scan_en`` rose. A bank whose reads went through would
+leave the bytes of its orientation in the model's order, since the
+normalization maps every value of a descriptor through one non-decreasing
+function, so the test asked that no orientation keep that order. The run
+stopped on the lanes' assertion that every cell value entering the lanes
+is at most 297, in the design as with the mutant: a read with the chip
+enable off returns unknown data (the macro model's X), and the assertion
+belongs to the frozen RTL. Counting differing bytes by orientation in the
+kept window did not separate the two either (orientation 2: 998 bytes in
+the design, 1,075 with the mutant; the others 710 to 1,317), because the
+window's lost magnitude-bank and luma accesses reach the cells of every
+orientation. A test that isolates one cell bank would need a window of
+single cycles placed on that bank's accesses alone; it is not written.
 
 Release 1.2's ECO added two own checks, which stay in ``eco/`` for the
 next change. ``eco check`` simulates the edited netlist

@@ -288,3 +288,14 @@ hold is not judged there. Overflow and DRC counts need a routed design.
      - 0 (stock markers only)
      - 864 spare cells; 50,119 cells
      - :doc:`r29_spares_layout`
+
+   * - r30
+     - release 1.3, recorded clean rebuild of ``6834f80``: SIGNOFF PASS,
+       every own check passing; the layout of r29
+     - +30.0
+     - 0
+     - +9.4
+     - 0
+     - 0 (stock markers only)
+     - 864 spare cells; 50,119 cells
+     - :doc:`r30_recorded_signoff`
