@@ -299,3 +299,14 @@ hold is not judged there. Overflow and DRC counts need a routed design.
      - 0 (stock markers only)
      - 864 spare cells; 50,119 cells
      - :doc:`r30_recorded_signoff`
+
+   * - r31
+     - release 1.3, release run on a clean rebuild of ``63e1491``: SIGNOFF
+       PASS at the release bars, nothing open; the DEF of r30
+     - +30.0
+     - 0
+     - +9.4
+     - 0
+     - 0 (stock markers only)
+     - 864 spare cells; 50,119 cells
+     - :doc:`r31_release`

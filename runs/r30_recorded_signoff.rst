@@ -81,4 +81,4 @@ of the frame-sent change), as r29 explains. The worst IR point is beside
 the leaf buffer ``clkbuf_leaf_38_clk`` (VDD 6.27 mV, VSS 7.59 mV); the
 cause of the fall from release 1.2 was not measured apart.
 
-Not run here: the release bars (``--release``), which r31 ran next.
+The release bars (``--release``) ran next, in r31 (:doc:`r31_release`).
