@@ -39,3 +39,10 @@ shift through all 16 chains, SLVT share (4.1 %), the floorplan check with
 its spare items, the bus report and the view check (14 of 14). The figures
 are those of r30 (:doc:`r30_recorded_signoff`). The summary with its notes
 and the own checks' result lines is in ``r31_release_excerpt.txt``.
+
+The DRC deck runs on a sample of 113 of the die's 561 windows of 10 um.
+Two more draws of the same size on the GDS of this run
+(``signoff run signoff/dde.toml --only drc --seed N`` with N = 2 and 3,
+each with its own output folder) also passed, with 55,864 and 58,162
+markers in rules that stock blocks break too. The draws may overlap, so
+together they still do not cover every window.
