@@ -205,12 +205,14 @@ cycles at most.
      - clip level, as a fraction of 65536
    * - 0x0C
      - ``STATUS``
-     - 0 ``MARKER_ERROR``, 1 ``FRAME_SENT`` (from release 1.2)
+     - 0 ``MARKER_ERROR``, 1 ``FRAME_SENT`` (from release 1.2), 2
+       ``OUTPUT_STALL`` (from release 1.4)
      - RW1C
-     - 0, 0
+     - 0, 0, 0
      - ``MARKER_ERROR`` is set by a marker error. ``FRAME_SENT`` is set
-       when the last beat of a frame's last descriptor is taken. Writing
-       1 to a bit clears it
+       when the last beat of a frame's last descriptor is taken.
+       ``OUTPUT_STALL`` is set when a slot is held back by the output
+       FIFO alone. Writing 1 to a bit clears it
    * - 0x10
      - ``MARKER_ERRORS``
      - 15:0
@@ -261,6 +263,43 @@ it. Writing 1 to bit 0 leaves it, and writing 1 to bit 1 leaves
 counts the frame's last descriptor, unless a core reset has cleared the
 counter since. With geometry register values outside their ranges,
 ``FRAME_SENT`` is free.
+
+Output stall (from release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``STATUS.OUTPUT_STALL`` tells software that the matcher's back-pressure
+slowed the engine, so that the pixel rate fell below the DMA's. Software
+reads it once a frame, beside ``FRAME_SENT``, and clears it by writing 1 to
+bit 2.
+
+The slot controller decides on a slot start in one cycle of each possible
+slot, the cycle before phase 0 once the 8-cycle spacing has run out. A
+slot is withheld when, in that cycle, every start condition holds but the
+FIFO's room: the spacing and the phase allow a start, and a pixel waits in
+the head of the report queue (between strips or while a strip takes
+pixels) or the strip is in its flush or in the drain after an abort, but
+more than 8 beats are committed to the 16-beat output FIFO and not yet seen
+taken. A withheld slot sets the bit. While a stall lasts, the decision
+comes again every second cycle, so the bit is set again soon after a
+clear. The controller sees a beat taken at edge ``T`` from the cycle after
+edge ``T + 2``.
+
+With the matcher always ready, credit never holds a slot back, so the bit
+stays clear and the workload's rate is unchanged. A matcher stall while the
+DMA leaves the engine idle sets nothing, because no slot waits: between
+frames, or while a strip waits for pixels, the controller has no start to
+make. A stall during a flush sets the bit, since the flush's slots wait for
+the FIFO like pixel slots.
+
+With ``D`` the cycle of a withheld slot and ``E1`` the ``clk`` edge that
+ends it, the bit is set at the first ``s_axi_aclk`` edge from ``E3``, the
+third ``clk`` edge after ``D``, so at ``E3`` or ``E4``. A read whose
+address is taken at that edge or earlier returns the value from before the
+set, and a read whose address is taken at a later edge returns it set, so
+a read taken at ``E5`` or ``E6`` sees it. The bit belongs to the AXI reset
+domain, like the other two status bits. Writing 1 to bit 0 or bit 1 leaves
+it, and writing 1 to bit 2 leaves them. Before release 1.4 bit 2 read zero,
+so software that ignores it is unaffected.
 
 Geometry registers (``FRAME_SIZE``, ``STRIP_WIDTH``, ``CLIP_LEVEL``) may be
 written at any time. The engine copies them when it accepts a frame start,
@@ -321,6 +360,27 @@ When requests meet
      - the event may be lost on its way west, so whether ``FRAME_SENT``
        is set is free. A core reset that takes effect at a later edge
        leaves the bit set
+   * - ``STATUS`` write of 1 to bit 2 at the edge that sets
+       ``OUTPUT_STALL`` (from release 1.4)
+     - the bit stays set
+   * - ``STATUS`` read at the edge that sets ``OUTPUT_STALL`` (from
+       release 1.4)
+     - the read returns the bit clear, and a read taken at a later edge
+       returns it set
+   * - ``OUTPUT_STALL`` and ``FRAME_SENT`` or ``MARKER_ERROR`` set at one
+       ``s_axi_aclk`` edge (from release 1.4)
+     - both are set, and a write of 1 to one bit clears that bit alone
+   * - write of 1 to bits 0, 1 and 2 together (from release 1.4)
+     - all three clear, except a bit that the same edge sets
+   * - matcher stall during a strip's flush, or during the drain after
+       a marker error (from release 1.4)
+     - the withheld flush or drain slots set ``OUTPUT_STALL``, and a
+       marker error also sets ``MARKER_ERROR``, each by its own event
+   * - matcher stall with no pixel waiting and no flush or drain running
+       (from release 1.4)
+     - ``OUTPUT_STALL`` stays clear
+   * - matcher stall that ends before the bit is set (from release 1.4)
+     - the bit is set all the same, at the edge given above
    * - marker error seen in ``STATUS`` and in ``MARKER_ERRORS``
      - ``STATUS.MARKER_ERROR`` is set at the first ``s_axi_aclk`` edge at
        least two ``clk`` edges after the error, so it may trail the counter
@@ -370,6 +430,24 @@ counts below, and the testbench checks them.
    * - ``rst_n`` low (from release 1.2)
      - ``STATUS.FRAME_SENT`` keeps its value, and the frame in progress
        never sets it
+   * - ``s_axi_aresetn`` sampled low (from release 1.4)
+     - ``STATUS.OUTPUT_STALL`` stays clear at every edge that samples
+       it low. A withheld slot whose setting edge samples it low is lost,
+       and one whose setting edge samples it high again sets the bit
+   * - ``rst_n`` low (from release 1.4)
+     - ``STATUS.OUTPUT_STALL`` keeps its value. With ``R`` the edge at
+       which the core reset takes effect (the third edge after ``rst_n``
+       falls), a withheld slot whose ``E1`` or ``E2`` is ``R`` or later
+       is lost. One whose ``E3`` is ``R`` sets the bit if ``E3`` is an
+       ``s_axi_aclk`` edge, so that case is free, and one whose ``E3``
+       comes before ``R`` sets it. In reset no slot is withheld
    * - ``s_axi_aresetn`` sampled high again
      - ``awready``, ``wready`` and ``arready`` are high in the first
-       ``s_axi_aclk`` cycle after the edge that samples it high
+       ``s_axi_aclk`` cycle after the edge that samples it high. A read of
+       ``STATUS`` taken at the first edge after it returns
+       ``OUTPUT_STALL`` clear, unless a stall in progress set it at the
+       edge that sampled the reset high
+   * - ``rst_n`` high again (from release 1.4)
+     - a ``STATUS`` read in the first ``s_axi_aclk`` cycle after the core
+       leaves reset returns ``OUTPUT_STALL`` as it was before the reset,
+       since no slot can be withheld until the FIFO fills again

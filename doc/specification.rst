@@ -464,6 +464,59 @@ stations, which drops a frame-end bit or an event in flight. Outside the
 register ranges no frame-end bit may be sent (with ``H`` below 20 no row is
 emitted), so ``FRAME_SENT`` is free there.
 
+Output stall (from release 1.4)
+-------------------------------
+
+The SoC's frame scheduler needs to know whether the matcher's back-pressure
+slowed the engine during a frame, which ``STATUS.OUTPUT_STALL`` reports
+(see :doc:`interface`). The slot controller flags a withheld slot: a
+decision cycle in which the spacing and phase allow a start and a pixel,
+flush or drain slot is due, but the credit check fails. Its own register
+``output_stall`` takes that flag, and the register unit holds it for two
+cycles and sets the status bit, as it does for the marker error. With
+``D`` the decision cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - reset
+   * - ``E1``, the end of ``D``
+     - ``output_stall`` of the slot controller
+     - core
+   * - ``E2``
+     - the two hold registers of the register unit, which keep the event
+       for two cycles (``E2`` to ``E4``)
+     - core
+   * - first ``s_axi_aclk`` edge from ``E3``
+     - ``STATUS.OUTPUT_STALL``
+     - AXI
+
+Exactly one ``s_axi_aclk`` edge falls in the hold, so no event is lost on
+the way, and decisions that follow each other every second cycle keep the
+hold high for as long as the stall lasts. A set and a clear at the same
+edge leave the bit set, and an edge that samples ``s_axi_aresetn`` low
+leaves it clear. A core reset clears ``output_stall`` and the hold
+registers, which drops an event in flight, and a reset slot controller
+withholds nothing.
+
+The event needs no bus station. In release 1.3 the slot controller's
+decision registers (``slot_open``, ``state``, ``head``) stand at x = 44 to
+62 um near the north edge, beside the input unit whose reports they read,
+and the credit register ``credit_ok`` at x = 162 um. The status registers
+of the register unit stand at x = 7 to 11 um, so the whole way is under
+60 um, well inside the plan's 120 um a stage (see :doc:`bus_plan`).
+
+Release 1.4 is a metal-only change of release 1.3 (see :doc:`eco`). Its
+four registers and their logic are spare cells, mapped as the section
+"Spare cells" says. ``output_stall`` and the two hold registers take
+``clk`` spares and the status bit takes one of the six ``s_axi_aclk``
+spares of the west region. None of them is enabled or gated, so no hold
+multiplexer is needed, and each takes its unit's reset in its data input.
+Each taken flop is renamed to its register's name in synthesis, so that
+timing reports, the proof and the ECO check name it as the RTL does.
+
 Throughput
 ----------
 
