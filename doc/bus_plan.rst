@@ -204,12 +204,11 @@ Buses
 The output-stall event of release 1.4 runs from the slot controller's
 decision registers (x = 44 to 62 um) and its credit register (x = 162 um)
 to the register unit's status registers (x = 7 to 11 um) in the west, over
-at most 60 um from the decision registers and 160 um from the credit
+at most 60 um from the decision registers and 130 um from the credit
 register, which already feeds the decision logic there. It has no
 station: the slot controller's ``output_stall`` register and the register
-unit's hold registers are spare flops within 40 um of that logic, and each
-stage is far shorter than 120 um. The ECO's bus report and its sign-off
-time these stages with the other paths.
+unit's hold registers are spare flops near that logic. The ECO's sign-off
+times these stages with the other paths.
 
 The geometry station's valid bit drives nothing, so the layout holds its 46
 data registers and clock gate only.

@@ -11,7 +11,9 @@ release 1.2, ``STATUS.FRAME_SENT``, was reviewed before its patch was
 written, against the requirements, the plan and the change alone (E-1 to
 E-16). The spare-cell plan of release 1.3 was reviewed before its flow
 stage was written, against the requirements, the specification and the
-plan alone (S-1 to S-15). Every finding
+plan alone (S-1 to S-15). Rows M-1 onward review the output-stall change
+of release 1.4 from the requirements, the plan and the change's
+specification alone, and give the fix that each still needs. Every finding
 below changed the
 plan or the specification, or states why it did not, and names the test or
 run that covers it. Test names are bench runs (``+test=...`` of
@@ -493,3 +495,332 @@ r25 the release run.
      - sound
      -
      - floorplan check (utilization); the die-area goal
+   * - M-1
+     - Register row and edge count. ``STATUS`` bit 2 is RW1C, resets to 0
+       and belongs to the AXI domain. A slot withheld in the cycle that
+       ends at ``clk`` edge 101 (``E1``) loads ``output_stall`` at 101 and
+       the hold registers at 102, which keep the event for the samples at
+       103 and 104. With ``s_axi_aclk`` on the odd edges the bit is set at
+       103 and the first read that sees it is taken at 105. On the even
+       edges it is set at 104 and the first such read is taken at 106.
+       Both match the interface (``E3`` or ``E4``, read at ``E5`` or
+       ``E6``).
+     - sound
+     - None needed, because the specification's register table and the
+       interface agree edge by edge.
+     - bench run of the output-stall test with withheld slots at both
+       phases of ``s_axi_aclk`` and reads at every edge from ``E3`` to
+       ``E6``
+   * - M-2
+     - Read at the setting edge. The row in "When requests meet" says that
+       the read returns the bit clear. With the bit still set by an
+       earlier stall that software has not cleared, a read taken at the
+       setting edge of a new withheld slot returns it set. This is E-6
+       again.
+     - minor
+     - The row should say that the read returns the value from before the
+       set, as the interface's section on the output stall already does.
+     - bench run of the output-stall test with a read at the setting edge
+       while the bit is already set
+   * - M-3
+     - Write of 1 at the setting edge, and during a stall. Set wins, which
+       is right for one event. At 16 lanes a stall withholds a decision
+       every second cycle, so the hold registers stay high and every
+       ``s_axi_aclk`` edge sets the bit. A write of 1 in mid-stall then
+       never clears it, and a read two edges later returns it set,
+       although the interface says that the bit "is set again soon after a
+       clear". At 8 lanes (``ALIGN`` 4) the decision comes every fourth
+       cycle and the spacing is 16 cycles, so the hold is high at every
+       second ``s_axi_aclk`` edge only, and there the clear does hold for
+       one ``s_axi_aclk`` cycle. "Every second cycle" and "8-cycle
+       spacing" are true at 16 lanes only.
+     - minor
+     - The interface should say that at 16 lanes a write of 1 during a
+       stall leaves the bit set, and give the decision period as ``ALIGN``
+       cycles and the spacing as ``SLOT_CYCLES``. The specification's
+       sentence on keeping the hold high should name 16 lanes.
+     - bench run of the output-stall test at 16 and 8 lanes with a write
+       of 1 in mid-stall and reads after it
+   * - M-4
+     - ``OUTPUT_STALL`` set at the same edge as ``FRAME_SENT`` or
+       ``MARKER_ERROR``. Each bit has its own set term, so both are set
+       and a later write of 1 clears one alone. The ``FRAME_SENT`` half
+       cannot occur. A slot is withheld only with more than 8 beats
+       committed. When the eighth beat of a frame's last descriptor is
+       taken at ``T``, the next frame has at most one descriptor committed
+       until the controller sees that beat in the cycle after ``T + 2``.
+       The last withheld slot therefore has ``E1`` at ``T + 2`` at the
+       latest and sets the bit by ``T + 5``, while ``FRAME_SENT`` is set
+       at ``T + 6`` or ``T + 7``. A marker error can be placed to meet the
+       stall.
+     - sound
+     - None needed. The outcome holds wherever the meeting can occur, and
+       the testbench reaches it with ``MARKER_ERROR``.
+     - bench run of the output-stall test with a marker error that sets
+       ``MARKER_ERROR`` at the stall's setting edge
+   * - M-5
+     - Stall in a flush, and at a marker error. Flush and drain slots need
+       the same credit as pixel slots, so a stall withholds them and sets
+       the bit at ``E3`` or ``E4``. A stall across a marker error first
+       withholds the slots of the pixels reported ahead of the abort mark
+       and then the drain slots, and ``MARKER_ERROR`` is set through the
+       input unit's own hold. With the DMA idle and no flush or drain
+       running no slot is due, so the same stall sets nothing.
+     - sound
+     - None needed, because each bit is set by its own event.
+     - bench run of the output-stall test with stalls in a flush, in the
+       drain after a marker error and with the DMA idle
+   * - M-6
+     - Core reset alone during a stall, and a withheld slot at the edge
+       the reset takes effect. With ``R`` at edge 100, a slot with ``E1``
+       = 100 loads the reset into ``output_stall``, and one with ``E1`` =
+       99 is lost when the hold registers reset at 100. One with ``E1`` =
+       98 sets the bit at 100 only if 100 is an ``s_axi_aclk`` edge, and
+       one with ``E1`` = 97 sets it at 99 or 100. The bit keeps its value,
+       no slot is withheld in reset, and after it no slot can be withheld
+       before two descriptors are committed, thousands of cycles later.
+     - sound
+     - None needed, because this is the interface's reset rule.
+     - bench run with ``rst_n`` timed so that ``E1`` falls from ``R - 3``
+       to ``R`` at both phases of ``s_axi_aclk``, and the four-state reset
+       check on the ECO's netlist
+   * - M-7
+     - Access in the first cycle after a core reset. The interface says
+       that a read then returns ``OUTPUT_STALL`` "as it was before the
+       reset". With the bit clear and a withheld slot whose ``E3`` is
+       ``R`` on an ``s_axi_aclk`` edge, the bit is set at ``R`` itself,
+       and the read after the reset returns it set. A write of 1 during
+       the core reset also changes it, since the AXI domain is not in
+       reset.
+     - minor
+     - The row should say that the read returns the bit as edge ``R`` left
+       it, changed since only by writes and AXI resets.
+     - bench run with a read and a write of 1 in the first ``s_axi_aclk``
+       cycle after the core leaves reset
+   * - M-8
+     - AXI reset alone during a stall at 16 lanes, with ``s_axi_aresetn``
+       sampled low at ``s_axi_aclk`` edges 200 to 210 and high at 212. The
+       hold registers are on the core reset and the core keeps
+       withholding, so the bit is clear at every edge up to 210 and set at
+       212, and a read taken at 214 returns it set, as the row's exception
+       says. A single event whose ``E3`` is 209 or 210 is lost, and one
+       whose ``E3`` is 211 or 212 sets the bit at 212.
+     - sound
+     - None needed.
+     - bench run of the output-stall test with an AXI reset alone in
+       mid-stall and a read and a write at the first edge after it
+   * - M-9
+     - Stall that ends before the event reaches the west. In back-to-back
+       slots a one-cycle ``desc_ready`` drop at ``S + 13`` delays the
+       eighth beat of the slot started at ``S`` to ``S + 14``, and the
+       decision at ``S + 15`` is withheld after the stall is over. The
+       event is then in ``output_stall`` and the hold registers, so the
+       bit is still set at ``E3`` or ``E4``. The interface row is worded
+       for any matcher stall, however, and a stall that withholds no slot
+       sets nothing, for example a one-cycle drop while slots run 10
+       cycles apart, or any stall while at most 8 beats are committed.
+     - minor
+     - The row should read "withheld slot whose matcher stall ends before
+       the bit is set".
+     - bench run of the output-stall test with short stalls that do and do
+       not withhold a slot
+   * - M-10
+     - The setting edge is given from ``D``, a decision cycle that no port
+       shows. With the DMA at 133 Mpixel/s slots start 8 or 10 cycles
+       apart, as each pixel's report reaches the controller. A one-cycle
+       ``desc_ready`` drop that delays the eighth beat of the slot started
+       at ``S`` withholds the decision at ``S + 15`` only if the next two
+       slots are due at ``S + 8`` and ``S + 16``. Whether they are depends
+       on the slot starts, the report delay and the cycle in which a final
+       pass commits its beats, none of which is stated in terms of the
+       ports, so a testbench written from the interface cannot tell
+       whether the bit must be set.
+     - moderate
+     - The interface should state the slot grid's origin (the edge at
+       which the core leaves reset) and the cycle of a final pass's commit
+       relative to its first beat at ``desc_valid``, or give a port-level
+       rule, such as a stall length that always sets the bit while pixels
+       wait at ``pix_valid``, with shorter stalls free.
+     - bench run of the output-stall test checked against that rule
+   * - M-11
+     - The interface says the bit tells software that the matcher's
+       back-pressure slowed the engine "so that the pixel rate fell below
+       the DMA's". With the DMA at 133 Mpixel/s, slots start 8 or 10
+       cycles apart. A stall that withholds two slots, short enough for
+       the input buffer to hold the pixels that arrive meanwhile, sets the
+       bit, and the 148.5 M/s headroom then drains the backlog without
+       ``pix_ready`` falling. The DMA's rate is unchanged.
+     - minor
+     - The interface should say that the bit reports a slot held back by
+       the output credit, which need not have throttled the DMA.
+     - bench run of the output-stall test with a short stall at 133
+       Mpixel/s (bit set, ``pix_ready`` high throughout)
+   * - M-12
+     - "With the matcher always ready the bit stays clear", from the flow
+       control arithmetic. Slot ``n`` starts at ``S`` and its eighth
+       credit is back at ``S + 15``, the decision cycle of the slot at
+       ``S + 16``, when only slot ``n + 1`` holds 8 beats. With 8 + 8 =
+       16 = ``OUT_DEPTH`` nothing is withheld, and slots further apart
+       have more room. The margin is 0 cycles at 16 lanes (8 at 8
+       lanes). One more cycle in the credit return (``c`` = 16) would
+       withhold every second decision, space slots 8 and 10 cycles apart
+       (132 M/s, below the 132.7 M/s of 720p120) and set the bit in every
+       frame.
+     - sound
+     - None for release 1.4. A later change to the beat-sent return must
+       keep ``c`` at 15 or less, or deepen the FIFO to 24 beats.
+     - bench sustained workload with ``desc_ready`` high and a ``STATUS``
+       read per frame, flushes included (bit clear)
+   * - M-13
+     - Spare flops against the clusters within 40 um. Within 40 um of the
+       nearest point of the decision logic (x = 44 to 62 um, y = 86 to 101
+       um) stand clusters 8 (2 ``clk`` flops), 5, 4 and 2 (1 ``clk`` and 1
+       ``s_axi_aclk`` each), 11 and 7 (2 ``clk`` each), and only cluster 8
+       is within 40 um of every point of it. Within 40 um of the status
+       registers (x = 7 to 11 um) stand clusters 2 (9 to 20 um) and 5 (28
+       to 40 um), with 2 ``clk`` and 2 ``s_axi_aclk`` flops in all. Beside
+       ``credit_ok`` stand clusters 17 and 20 (4 ``clk`` flops), which the
+       change does not need. ``output_stall`` takes a flop of cluster 8,
+       the two hold registers the ``clk`` flops of clusters 2 and 5, and
+       the status bit the ``s_axi_aclk`` flop of cluster 2. The change
+       fits, and it uses up every ``clk`` spare within 40 um of the
+       register unit.
+     - sound
+     - None for release 1.4. The specification should note that the
+       register unit has no ``clk`` spare left within 40 um.
+     - floorplan check with the spares taken
+   * - M-14
+     - Spare flop on the wrong clock. Clusters 2 and 5, the nearest to the
+       register unit, hold one flop of each clock (flop 0 on ``clk``, flop
+       1 on ``s_axi_aclk``), and the status bit and both hold registers
+       map to them. A mapping by cell kind alone, as :doc:`eco` words it
+       ("a spare of its kind in the nearest cluster"), gives the second
+       register that lands in one of them its ``s_axi_aclk`` flop
+       (``spare_02_sdfhx1_1`` or ``spare_05_sdfhx1_1``). A hold register
+       on ``s_axi_aclk`` samples only at every second ``clk`` edge, so at
+       one phase of ``E2`` the bit is set one ``s_axi_aclk`` cycle late or
+       the event is lost, depending on how the pair is built. At 16 lanes
+       that phase is fixed by the edge at which the core left reset, so
+       one bench run sees one phase only. Timing passes the path as a
+       crossing of the pair, the ECO check and a proof of next-state
+       functions by register name do not compare clock pins, and the
+       floorplan check finds the flop on the clock that the spare plan
+       gave it. A status bit on a ``clk`` spare would more likely show, as
+       setup from the AXI inputs, which keep only 168 ps after their 674
+       ps input delay.
+     - moderate
+     - The mapping should treat a flop's clock as part of its kind, and
+       the ECO check should compare the clock of every taken flop with
+       that of its register in the patched netlist.
+     - ECO check (clock of each taken flop), and a bench run of the
+       output-stall test on the ECO's netlist with the core reset released
+       at both phases of ``s_axi_aclk``
+   * - M-15
+     - Hold with only the clusters' ``HB1xp67``. The crossing from the
+       hold registers (``clk``) to the status bit (``s_axi_aclk``) needs 8
+       ps of uncertainty, 20 ps of pin skew allowance, about 20 ps of
+       derates at FF (C-7) and the 5 ps routed margin, 53 ps in all, plus
+       the skew between leaves of two trees that share no path (of the
+       order of the 30 ps skew target). Clock-to-output (about 45 ps at
+       FF, scaled from 66 ps at SS by 192/277) and two or three spare
+       gates give about 60 to 70 ps. The estimate ranges from met to about
+       25 ps short before the flop's own hold time, and the 1.3 layout
+       shows more. There the same crossing carries three delay cells at
+       each status bit's data pin (an ``HB3xp67`` or ``HB2xp67`` and two
+       ``HB1xp67`` at ``marker_status`` and ``frame_status``), while
+       :doc:`eco` gives a pin below margin one delay cell and a cluster
+       has one ``HB1xp67``. Three lie within 40 um of the status spare in
+       cluster 2 (clusters 2, 5 and 1), and the hold registers,
+       ``output_stall`` (clusters 8, 5 and 11) and ``s_axi_rdata[2]`` draw
+       on the same ones. The path from the ungated status spare to
+       ``s_axi_rdata[2]``, which sits behind the read-data clock gate,
+       adds that branch's delay to the capture clock.
+     - moderate
+     - The plan should estimate each new pin's hold need at FF before
+       mapping, allow a chain of delay cells from several clusters and
+       pairs of spare inverters as delay, and keep the delay cells that
+       already stand before a changed endpoint (M-16).
+     - the ECO's sign-off hold at FF and SS on extracted parasitics
+   * - M-16
+     - Changed endpoint ``s_axi_rdata[2]``. In the 1.3 layout its data pin
+       is fed from an ``AO221x1`` through an ``HB3xp67`` and an
+       ``HB1xp67``. Bit 2 of ``STATUS`` now reads the stall bit, so the
+       endpoint changes, as ``s_axi_rdata[1]`` did in release 1.2, where
+       the edit removed its old cone of three gates and three delay cells.
+       A metal-only change can remove no cell, and a new cone that
+       bypasses the old chain also loses the padding that this pin's hold
+       needed.
+     - moderate
+     - The plan should say that a changed endpoint keeps its cells. The
+       new term joins the old cone's output ahead of the existing delay
+       chain (an ``AOI22x1``, or a ``NAND2x1`` and an inverter, from
+       cluster 2), gates left without a load stay in place with their
+       inputs connected, and ``cells_removed`` is 0.
+     - ECO check, and the ECO's sign-off hold at FF on ``s_axi_rdata[2]``
+   * - M-17
+     - Gate count against the clusters. The change needs 4 flops, 13 NOR2,
+       7 NAND2, 6 INV, 3 OAI22 and 2 AOI22. The west and slices 0 to 3
+       regions hold 24 clusters, 48 cells of each two-input kind, so the
+       totals fit. NOR2 binds, at two a cluster. 13 NOR2 need seven
+       clusters, more than the six of the whole west region, while only
+       clusters 2, 5 and 8 lie within 40 um of the logic. Nearest-free
+       assignment with 8 NOR2 at the register unit (9, 95 um) and 5 at the
+       decision logic (53, 93 um), an assumed split, takes the register
+       unit's from clusters 2, 5, 1 and 8 (up to 58 um) and the decision
+       logic's from 4, 11 and 7 (up to 54 um). Mapped the other way round,
+       the register unit's last NOR2 come from cluster 11 (94 um) and
+       cluster 0 in the south-west corner (96 um). Either way x1 gates
+       drive wires of 50 to 96 um where the plan assumes 40 um.
+     - moderate
+     - The synthesis for spares should weigh each kind by its supply
+       nearby, so that a NOR2 can be an ``AOI22x1`` or ``OAI22x1`` with
+       inputs on the cluster's high tie, or a NAND2 with inverters.
+       Clusters 2, 5 and 8 then hold all but one of the functions (24
+       NOR2, NAND2, AOI22 and OAI22 cells against 20 two-input and 5
+       AND-OR gates), and a fourth cluster (4, 11 or 1) the rest within
+       about 50 um. The mapping should assign all cells together under a
+       distance bound and report the longest new net.
+     - ECO check of the mapping (kinds, distances, longest new net), and
+       the ECO's sign-off slew, capacitance and setup on extracted
+       parasitics
+   * - M-18
+     - Floorplan check on the ECO's layout. ``make eco-signoff`` runs the
+       floorplan check, which requires each cluster's exact cells, every
+       spare input on a low tie, open gate outputs and flop outputs on the
+       chain alone. Taking ``spare_08_sdfhx1_0`` as ``output_stall``
+       renames it, moves its data input off the tie and joins its ``QN``
+       to the hold register's logic, so the check fails on three counts
+       for every taken flop and on two for every taken gate.
+     - moderate
+     - The check should read the ECO's list of taken spares, hold the
+       spare rules on the others, and check that each taken spare keeps
+       its place, clock, scan enable and chain. It should report the free
+       spares by region and kind.
+     - floorplan check with the spares taken
+   * - M-19
+     - Targets of a metal-only ECO. :doc:`eco` gives only the targets of
+       release 1.2 (up to 200 cells added and 20 removed). Under them the
+       present scripts, which create cells and insert delay cells for
+       hold, would pass release 1.4 with new cells, and nothing compares
+       M1 and the layers below it with the release.
+     - moderate
+     - Release 1.4 needs its own targets (cells added, removed and moved
+       all 0, a taken spare at its own place counting as none of them, and
+       the count of spares taken), and the ECO check should show that
+       every shape below V1 equals the release's.
+     - the ECO's sign-off ``[frozen]`` table, and the ECO check
+   * - M-20
+     - Lengths of the event's way. The specification says that "the whole
+       way is under 60 um, well inside the plan's 120 um a stage", but
+       ``credit_ok`` stands at x = 162 um and feeds the withheld flag, so
+       the stage into ``output_stall`` spans 100 to 118 um in x and up to
+       about 130 um in all. The bus plan gives 160 um from the credit
+       register and says that the ECO's bus report times these stages, yet
+       the report covers only the buses of its table, and the event has no
+       entry there.
+     - minor
+     - The specification should give the ``credit_ok`` stage as it is,
+       about 100 to 130 um on the net that already feeds the decision
+       logic, and the bus plan should leave the timing to the sign-off or
+       add the event to its table with no station.
+     - the ECO's sign-off setup on the ``credit_ok`` path

@@ -212,7 +212,7 @@ cycles at most.
      - ``MARKER_ERROR`` is set by a marker error. ``FRAME_SENT`` is set
        when the last beat of a frame's last descriptor is taken.
        ``OUTPUT_STALL`` is set when a slot is held back by the output
-       FIFO alone. Writing 1 to a bit clears it
+       credit alone. Writing 1 to a bit clears it
    * - 0x10
      - ``MARKER_ERRORS``
      - 15:0
@@ -268,21 +268,27 @@ Output stall (from release 1.4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``STATUS.OUTPUT_STALL`` tells software that the matcher's back-pressure
-slowed the engine, so that the pixel rate fell below the DMA's. Software
+held back a slot, which slows the engine below the DMA's pixel rate once
+it lasts. Software
 reads it once a frame, beside ``FRAME_SENT``, and clears it by writing 1 to
 bit 2.
 
-The slot controller decides on a slot start in one cycle of each possible
-slot, the cycle before phase 0 once the 8-cycle spacing has run out. A
+The slot controller decides on a slot start in the cycle before phase 0,
+once ``SLOT_CYCLES`` (8 at 16 lanes) have passed since the last start, and
+again every ``ALIGN`` cycles (2 at 16 lanes, 4 at 8 lanes) until a slot
+starts. A
 slot is withheld when, in that cycle, every start condition holds but the
 FIFO's room: the spacing and the phase allow a start, and a pixel waits in
 the head of the report queue (between strips or while a strip takes
 pixels) or the strip is in its flush or in the drain after an abort, but
 more than 8 beats are committed to the 16-beat output FIFO and not yet seen
-taken. A withheld slot sets the bit. While a stall lasts, the decision
-comes again every second cycle, so the bit is set again soon after a
-clear. The controller sees a beat taken at edge ``T`` from the cycle after
-edge ``T + 2``.
+taken. A withheld slot sets the bit. While a stall lasts, a withheld slot
+comes every ``ALIGN`` cycles, so a write of 1 to bit 2 leaves the bit set
+(at 16 lanes the hold never drops) or it is set again within two
+``s_axi_aclk`` cycles (at 8 lanes). The controller sees a beat taken at
+edge ``T`` from the cycle after edge ``T + 2``. The slot grid and the
+commit of a final pass are internal, so the testbench checks the setting
+edge as a bound from the ports.
 
 With the matcher always ready, credit never holds a slot back, so the bit
 stays clear and the workload's rate is unchanged. A matcher stall while the
@@ -365,8 +371,8 @@ When requests meet
      - the bit stays set
    * - ``STATUS`` read at the edge that sets ``OUTPUT_STALL`` (from
        release 1.4)
-     - the read returns the bit clear, and a read taken at a later edge
-       returns it set
+     - the read returns the value from before the set, and a read taken at
+       a later edge returns it set
    * - ``OUTPUT_STALL`` and ``FRAME_SENT`` or ``MARKER_ERROR`` set at one
        ``s_axi_aclk`` edge (from release 1.4)
      - both are set, and a write of 1 to one bit clears that bit alone
@@ -379,8 +385,10 @@ When requests meet
    * - matcher stall with no pixel waiting and no flush or drain running
        (from release 1.4)
      - ``OUTPUT_STALL`` stays clear
-   * - matcher stall that ends before the bit is set (from release 1.4)
-     - the bit is set all the same, at the edge given above
+   * - withheld slot whose matcher stall ends before the bit is set (from
+       release 1.4)
+     - the bit is set all the same, at the edge given above. A stall that
+       withholds no slot sets nothing
    * - marker error seen in ``STATUS`` and in ``MARKER_ERRORS``
      - ``STATUS.MARKER_ERROR`` is set at the first ``s_axi_aclk`` edge at
        least two ``clk`` edges after the error, so it may trail the counter
@@ -449,5 +457,6 @@ counts below, and the testbench checks them.
        edge that sampled the reset high
    * - ``rst_n`` high again (from release 1.4)
      - a ``STATUS`` read in the first ``s_axi_aclk`` cycle after the core
-       leaves reset returns ``OUTPUT_STALL`` as it was before the reset,
-       since no slot can be withheld until the FIFO fills again
+       leaves reset returns ``OUTPUT_STALL`` as edge ``R`` left it,
+       changed since only by writes and AXI resets, because no slot can be
+       withheld until the FIFO fills again

@@ -494,8 +494,9 @@ cycles and sets the status bit, as it does for the marker error. With
      - AXI
 
 Exactly one ``s_axi_aclk`` edge falls in the hold, so no event is lost on
-the way, and decisions that follow each other every second cycle keep the
-hold high for as long as the stall lasts. A set and a clear at the same
+the way. At 16 lanes withheld slots follow each other every second cycle
+and keep the hold high for as long as the stall lasts, and at 8 lanes they
+come every fourth cycle, so every hold still sets the bit. A set and a clear at the same
 edge leave the bit set, and an edge that samples ``s_axi_aresetn`` low
 leaves it clear. A core reset clears ``output_stall`` and the hold
 registers, which drops an event in flight, and a reset slot controller
@@ -505,8 +506,10 @@ The event needs no bus station. In release 1.3 the slot controller's
 decision registers (``slot_open``, ``state``, ``head``) stand at x = 44 to
 62 um near the north edge, beside the input unit whose reports they read,
 and the credit register ``credit_ok`` at x = 162 um. The status registers
-of the register unit stand at x = 7 to 11 um, so the whole way is under
-60 um, well inside the plan's 120 um a stage (see :doc:`bus_plan`).
+of the register unit stand at x = 7 to 11 um. The way from the decision
+registers is under 60 um, and the one from ``credit_ok`` 100 to 130 um,
+as long as the path that already feeds the start decision there. Both are
+single stages of the plan (see :doc:`bus_plan`), timed by the sign-off.
 
 Release 1.4 is a metal-only change of release 1.3 (see :doc:`eco`). Its
 four registers and their logic are spare cells, mapped as the section
@@ -514,8 +517,10 @@ four registers and their logic are spare cells, mapped as the section
 ``clk`` spares and the status bit takes one of the six ``s_axi_aclk``
 spares of the west region. None of them is enabled or gated, so no hold
 multiplexer is needed, and each takes its unit's reset in its data input.
-Each taken flop is renamed to its register's name in synthesis, so that
-timing reports, the proof and the ECO check name it as the RTL does.
+A taken flop keeps its spare's name, so that the layout shows no cell
+added or removed, and the mapping's list gives the register that it
+stands for. No flop of the change is a bus station, so none is renamed
+into a station's hierarchy.
 
 Throughput
 ----------
@@ -647,7 +652,7 @@ Units
    * - ``dde_axi_regs``
      - west
      - AXI4-Lite slave, registers, ``STATUS`` (with ``FRAME_SENT`` from
-       release 1.2), core counters
+       release 1.2 and ``OUTPUT_STALL`` from release 1.4), core counters
    * - ``dde_front``
      - west
      - luma buffer, gradients, CORDIC, orientation binning
@@ -973,7 +978,8 @@ A metal-only change that takes a spare:
 - renames a spare flop that it takes into a bus station into the station's
   hierarchy, so that the bus report places and times it with the station,
 - meets hold on its new paths with the cluster's delay cell and those of
-  neighbouring clusters. The restored hold margins of release 1.3 (10 ps at
+  neighbouring clusters, one or more in a row, and keeps the delay cells
+  that stand in front of a changed endpoint where they still serve. The restored hold margins of release 1.3 (10 ps at
   the clock tree, 5 ps after routing) keep the paths that the change does
   not touch clear of hold repair,
 - changes M2 to M7 and vias V1 to V6 only. Cells, M1 and the rails, and the
