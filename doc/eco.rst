@@ -21,12 +21,13 @@ The change brings four files, which ``eco/eco.mk`` expects:
      - the ECO's sign-off configuration: the same limits, a ``[frozen]``
        table on the release's routed database and the ECO's own targets
 
-Without them the ECO targets stop with a message. Release 1.2 was made
-this way on release 1.1, which had no spare cells, so it placed new cells
-on free sites of every layer (commit ``ad1f6dd`` holds its patches and
-configuration). From release 1.3 the layout carries spare clusters (see the
-section "Spare cells" of :doc:`specification`), and the next change is to
-be made in the metal and via layers alone.
+Without them the ECO targets stop with a message. Release 1.2 was made on
+release 1.1, which had no spare cells, so it placed new cells on free
+sites of every layer (commit ``ad1f6dd`` holds its patches, configuration
+and scripts). Release 1.3 carries spare clusters (see the section "Spare
+cells" of :doc:`specification`), and release 1.4, which adds
+``STATUS.OUTPUT_STALL``, is made from them in the metal and via layers
+alone. The scripts below are those of a metal-only change.
 
 Stages
 ------
@@ -44,23 +45,44 @@ Each stage saves a database, and ``make eco`` runs them in order.
      - ``build/eco/src``: ``rtl/`` and ``tb/`` with ``eco/rtl.patch`` and
        ``eco/tb.patch`` applied
    * - synthesis
-     - the main flow's synthesis script and settings
+     - the main flow's synthesis script and settings, with only the
+       cluster's kinds of cell (``ECO_SPARE_KINDS``)
      - ``1_synth.v`` of the patched RTL
    * - netlist edits
      - ``eco/eco_netlist.py``
-     - ``e0_edits.tcl``: cells to add, pins to connect, cells to remove
-   * - edit and placement
+     - ``e0_edits.tcl``: cells of the patch, pins to connect, cells left
+       without a load
+   * - spare mapping
+     - ``eco/spare_map.py``
+     - ``e0_spares.tcl``, the list of spares taken (``e0_taken.txt``) and
+       its report
+   * - edit
      - ``eco/eco_edit.tcl``
-     - ``e0_start.def`` (the start), ``e1_edit.odb``, the touched nets
-   * - routing and hold
+     - ``e0_start.def``, ``e1_edit.odb``, the touched nets, the ECO check
+   * - routing
      - ``eco/eco_route.tcl``
-     - ``e2_route.odb``, ``5_route.odb``
+     - ``e2_route.odb``, ``5_route.odb``, the hold of the touched pins
    * - finish
      - ``flow/finish.tcl`` of the main flow
      - ``6_final.odb``, DEF, netlist, SPEF
    * - GDS and views
      - ``flow/merge_gds.py``, ``flow/views.mk``
      - ``6_final.gds``, ``views/`` of the ECO's folder
+
+Synthesis for spares
+--------------------
+
+The patched RTL is synthesized with every cell of the library barred but
+the cluster's kinds: ``INVx1``, ``NAND2x1``, ``NOR2x1``, ``AOI22x1``,
+``OAI22x1``, ``XOR2x2``, the delay cell ``HB1xp67`` (which synthesis needs
+as its buffer), the ties, and ``DFFHQNx1``, which stands for the cluster's
+``SDFHx1`` in functional mode. Synthesis then builds the register recipe
+of the specification by itself: a synchronous reset becomes a term in the
+data input, an enable a multiplexer from the flop's output, and the flop's
+``QN`` an inverter where the true value is needed. A new register that
+sits behind a clock gate in the patched netlist stops the mapping, because
+a spare flop is ungated and the hold multiplexer would have to select on
+the gate's whole enable.
 
 Netlist edits
 -------------
@@ -81,116 +103,123 @@ or an output) has changed when its values differ or when it reads a new
 register. The cone of every new or changed register is copied from the
 patched netlist gate by gate, down to paired nets, registers and ports. An
 input port is taken after the buffer that the layout put on it. A gate of
-the layout that then drives nothing is removed, and so are gates left
+the layout that then drives nothing is listed, and so are gates left
 without a load after it. A register of a one-bit bus that the patch widens
 (``u_count_st2.out_data`` becomes ``u_count_st2.out_data[0]``) keeps its
 old name in the layout and pairs with the new one.
 
-For release 1.2 this gave 24 new registers, one changed endpoint
-(``u_axi_regs.s_axi_rdata[1]``), 91 new gates and 6 removed cells: the
-three gates and three delay cells of the old cone of ``s_axi_rdata[1]``.
+For release 1.4 this gives 4 new registers, one changed endpoint
+(``u_axi_regs.s_axi_rdata[2]``), 31 new gates and 5 cells left without a
+load: the three gates and two delay cells of the old cone of
+``s_axi_rdata[2]``.
 The pairing rests on simulation and is no proof. After the edit the same
 simulation compares every endpoint of the edited netlist with the patched
-one (``eco check``), and the sign-off proves the final netlist equal to
-the patched netlist of synthesis.
+one (``eco check``), and checks that each taken spare flop runs on the
+clock of its register, since a flop on the other clock of the pair would
+pass timing as a crossing. The sign-off proves the final netlist equal to
+the patched netlist of synthesis. Two bad netlists
+(``tests/cases/eco_check_*.sed``) must fail the ECO check.
 
-Placement, clock and scan
--------------------------
+Spare mapping
+-------------
 
-Every cell of the start database is locked while the new cells are
-legalized, and gets its status back afterwards. A new gate starts at the
-mean place of the cells on its nets, and a new register at its neighbour.
+``eco/spare_map.py`` gives each cell of the patch a spare. A cell's place is
+the mean of the layout cells on its nets and of the other new cells, and it
+takes the nearest free spare of its kind. A flop's kind includes its clock,
+so an ``s_axi_aclk`` register takes one of the six such flops of the west
+region. The places are taken again once every cell has a spare, and the
+assignment is made a second time from them.
 
-The neighbour of a new register is a register of the layout on the same
-gated clock in the patched netlist, one that feeds it or reads it where
-there is one, else the one whose name shares the longest start with it.
-The new register is a scan flop and takes the neighbour's clock leaf and
-scan enable, so it hangs under the same clock gate copy as the registers
-beside it. It joins the neighbour's chain right after it, which is its
-place in tree order. Where a buffer on the way to the next scan input also
-drives functional loads, the chain is cut after that buffer, so that the
-functional loads keep their source.
+- A taken gate leaves the tie for the function's nets and drives a new
+  net.
+- A taken flop leaves the tie at its data input. Clock, scan enable and
+  chain keep their wires, and its output net, which stays on the chain,
+  becomes the register's net. The flop keeps its spare name, so that the
+  layout shows no cell added or removed, and the list of taken spares
+  names the register that it stands for. A flop taken into a bus station
+  would be renamed into the station's hierarchy for the bus report. No
+  flop of release 1.4 is a station.
+- A gate that the patch leaves without a load cannot be removed by a
+  metal-only change. It stays in place, and its inputs go to the nearest
+  low tie with room left (17 inputs a tie).
+- A register pin listed in ``eco/spare_hold.txt`` gets a spare delay cell
+  in front of it (see below).
 
-The new data registers of the counter-events stations (``u_sent_st1``,
-``u_count_st2`` to ``u_count_st4``) have the station's data register as
-neighbour, so they stand at the station's planned place in
-:doc:`bus_plan` and share its clock gate.
+The report lists each cell with its spare, region and distance from its
+place, the tied inputs, and the spares left by region and kind. For
+release 1.4 it gives 36 spares (4 flops), 17 tied inputs of 5 cells, and a
+farthest spare 55.8 um from its place. All but one of the west region's
+NOR2 gates are then taken.
 
-Routing and hold
+Edit and routing
 ----------------
 
-The global router updates the routes of the nets whose pins changed,
-whose wires are removed first. The detailed router keeps every other wire,
-and may move a few neighbours to make room. The touched nets are then timed
-on extracted wires with the port budgets chosen again, as in the main
-flow. The data pins of registers on touched nets keep the main flow's
-5 ps hold margin, and each pin below it gets a delay cell in front of it.
-The general hold repair is not run, because the paths that the edit did not
-touch met hold at sign-off, and their padding would count as changed
-cells. In release 1.2 one pin needed a delay cell: ``s_axi_rdata[1]``,
-whose old cone carried three.
+``eco/eco_edit.tcl`` applies the mapped edits to the release's routed
+database and fails if the cell count changes. Spare gates, ties and tie
+nets are do-not-touch, and the mark is lifted for each edit and put back.
+Every net whose pins changed loses its wires. The global router updates
+their routes, and the detailed router routes them on M2 to M7, leaving
+every other wire in place.
 
-Metal-only changes
-------------------
-
-With spares the edit step maps each new cell onto a spare of its kind in
-the nearest cluster instead of creating it, and moves no cell. The patched
-netlist is first synthesized with only the cluster's cell kinds allowed,
-and the registers follow the recipe of the specification (reset term in
-the data input, hold mux for an enabled register, an inverter for
-``QN``). The edit then disconnects the spare's inputs from the tie net,
-connects them and its output, renames a flop taken into a bus station into
-the station's hierarchy and leaves clock, scan enable and chain as they
-are. Routing uses M2 to M7 as before, and the ``[frozen]`` table then also
-holds the cells and their places. This mapping is not written yet: the
-scripts above create cells, as release 1.2 needed.
+The touched nets are then timed on extracted wires with the port budgets
+chosen again, as in the main flow. The data pins of registers on touched
+nets keep the main flow's routed hold margin of 5 ps. A metal-only change
+cannot add a delay cell, so a pin under the margin stops the stage, and it
+is listed in ``eco/spare_hold.txt`` for the mapping to put a spare
+``HB1xp67`` in front of it. In release 1.4 one pin needed it:
+``s_axi_rdata[2]``, whose old cone carried two delay cells. With the spare
+delay cell its hold is +10.7 ps at the route stage.
 
 Sign-off
 --------
 
 The ECO's configuration includes the release's limits and names the
 patched copy's design file, with the release's bench runs and those of the
-change. Its ``[frozen]`` table starts from the release's routed database
-(as DEF) and keeps ports, pins, pin order, outline, placement and the clock
-tree, except for the cells that the change adds or removes, which it
-lists. Release 1.2 set these targets:
+change. Its ``[frozen]`` table starts from the release's routed DEF and
+keeps ports, pins, pin order, outline, placement, base layers and the
+clock tree, and the layers V7, M8, V8 and M9. M1 is not in the table: a
+new V1 via to a spare's pin counts as an M1 change there, although its M1
+shape lies inside the cell's pin. The mask comparison holds M1 instead.
+Release 1.4 sets these targets:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - target
-     - result
-   * - ``cells_added``
-     - at most 200
-     - 116
-   * - ``cells_removed``
-     - at most 20
-     - 6
-   * - ``cells_moved``
-     - 0
+   * - ``cells_added``, ``cells_removed``, ``cells_moved``,
+       ``cells_resized``
      - 0
    * - ``nets_rerouted``
-     - at most 400
-     - 348
+     - at most 180, twice the 90 nets that the edit touches
 
 ``make eco-signoff`` runs the sign-off on that configuration and the
 project's own checks on the ECO's netlist and layout: the proof of the
-patched synthesis against the patched RTL, the ECO check's bad netlist,
+patched synthesis against the patched RTL, the ECO check's bad netlists,
 the four-state reset check, scan shift through every chain, the SLVT
-share, the floorplan check (with a chain spread for the new registers),
-the bus report and the view check. Once a change exists, ``make signoff``
-should run it after the release's own sign-off.
+share, the floorplan check with the list of taken spares (the spare rules
+hold for the free ones, and every spare keeps its place, clock, scan
+enable and chain), the bus report, the view check and the mask comparison
+(``eco-masks``). ``make signoff`` runs it after the release's own
+sign-off.
+
+The mask comparison (``eco/mask_diff.py``) compares the two GDS files layer
+by layer by XOR of their shapes, and fails if a cell layer, M1 or a layer
+above M7 differs. The layers that differ are the masks to re-cut, which
+:doc:`integration` lists.
 
 Limits
 ------
 
-- The names of removed cells in a ``[frozen]`` table are those of the
-  rebuilt release, which repeats exactly at ``THREADS=8``. A rebuild at
-  another thread count may give other names, and the table then fails.
+- The names of cells in a ``[frozen]`` table and in ``eco/spare_hold.txt``
+  are those of the rebuilt release, which repeats exactly at
+  ``THREADS=8``. A rebuild at another thread count may give other names.
 - The ECO needs the release's routed database, so CI can run only the
   ECO's bench on the patched RTL.
 - The proof tool finds no relation between the registers of the patched
   RTL and the routed netlist, and ends undecided there. The routed netlist
   rests on the sign-off's own proof against the patched netlist of
   synthesis, which the proof tool proves equal to the patched RTL.
+- The mapping takes the nearest free spare cell by cell. It does not
+  rebalance kinds (a NOR2 as an AND-OR gate with a tied input), so a
+  kind in short supply is taken from farther clusters.

@@ -55,11 +55,17 @@ ECO_EDIT_DB = $(ECO_RESULTS)/e1_edit.odb
 .PHONY: eco-synth eco-edits eco-edit
 
 # SYNTHESIS OF THE COPY
-# The same synthesis script and settings as the frozen design
-# The file list is given on the command line, because this make exports the
-# main design's list to the make below.
-eco-synth: $(ECO_SRC)/patched
-	$(MAKE) --no-print-directory synth BUILD_DIR=$(ECO_FLOW) DESIGN_JSON=$(ECO_DESIGN_JSON) RTL_FILES="$(ECO_RTL_FILES)"
+# The same synthesis script and settings as the frozen design, with only the
+# kinds of cell that a spare cluster holds. The plain flop stands for the
+# cluster's scan flop, and the delay cell serves as the buffer that
+# synthesis needs. The file list is given on the command line, because this
+# make exports the main design's list to the make below.
+ECO_SPARE_KINDS = INVx1 NAND2x1 NOR2x1 AOI22x1 OAI22x1 XOR2x2 HB1xp67 DFFHQNx1 TIEHIx1 TIELOx1
+ECO_DONT_USE = $(shell $(PYTHON) eco/library_cells.py --except $(ECO_SPARE_KINDS) --liberty $(LIB_FILES))
+
+eco-synth: $(ECO_SRC)/patched eco/library_cells.py
+	$(MAKE) --no-print-directory synth BUILD_DIR=$(ECO_FLOW) DESIGN_JSON=$(ECO_DESIGN_JSON) RTL_FILES="$(ECO_RTL_FILES)" \
+		DONT_USE_CELLS="$(ECO_DONT_USE)"
 
 $(ECO_SYNTH): eco-synth ;
 
@@ -79,26 +85,46 @@ $(ECO_EDITS): $(ECO_SYNTH) $(ECO_START_NETLIST) $(ECO_START_DEF) eco/eco_netlist
 		--scan-swap $(SCAN_SWAP_CELLS) --out $@.new --report $(ECO_REPORTS)/e0_edits.rpt
 	$(call keep_if_same,$@)
 
-# EDIT AND PLACEMENT
+# SPARE MAPPING
+# Each new cell takes the nearest free spare of its kind, and each new flop
+# one of its clock. The pins of eco/spare_hold.txt get a spare delay cell.
+ECO_SPARES = $(ECO_RESULTS)/e0_spares.tcl
+ECO_TAKEN = $(ECO_RESULTS)/e0_taken.txt
+ECO_CLUSTERS = $(abspath build/flow/reports/3_2_spares.rpt)
+
+.PHONY: eco-spares
+
+eco-spares: $(ECO_SPARES)
+
+$(ECO_SPARES): $(ECO_EDITS) $(ECO_START_NETLIST) $(ECO_START_DEF) eco/spare_map.py eco/spare_hold.txt
+	$(PYTHON) eco/spare_map.py --edits $(ECO_EDITS) --layout-netlist $(ECO_START_NETLIST) \
+		--layout-def $(ECO_START_DEF) --patched $(ECO_SYNTH) --clusters $(ECO_CLUSTERS) \
+		--liberty $(SLOW_LIB_FILES) $(ADDITIONAL_LIBS) --tie-fanout $(SPARE_TIE_FANOUT) \
+		--hold-pins eco/spare_hold.txt --out $@.new --taken $(ECO_TAKEN) --report $(ECO_REPORTS)/e0_spares.rpt
+	$(call keep_if_same,$@)
+
+# EDIT
 eco-edit: $(ECO_EDIT_DB)
 
 $(ECO_EDIT_DB): export ECO_START_DB := $(ECO_START_DB)
-$(ECO_EDIT_DB): export ECO_EDITS := $(ECO_EDITS)
-$(ECO_EDIT_DB): $(ECO_EDITS) $(ECO_START_DB) eco/eco_edit.tcl
+$(ECO_EDIT_DB): export ECO_SPARE_EDITS := $(ECO_SPARES)
+$(ECO_EDIT_DB): $(ECO_SPARES) $(ECO_START_DB) eco/eco_edit.tcl
 	$(call run_layout_at,eco/eco_edit.tcl,e1_edit,$(ECO_FLOW))
 	grep '^eco:\|^scan:' $(ECO_FLOW)/logs/e1_edit.log
 	$(call eco_check,$(ECO_RESULTS)/e1_edit.v,$(ECO_RESULTS)/e1_edit.def) > $(ECO_REPORTS)/e1_check.rpt; \
-	status=$$?; cat $(ECO_REPORTS)/e1_check.rpt; exit $$status
+	status=$$?; cat $(ECO_REPORTS)/e1_check.rpt; [ $$status -eq 0 ] || rm -f $@; exit $$status
 
 # CHECK OF AN EDITED NETLIST
 # Every endpoint of the edited layout against the patched netlist, by
 # simulation of both: netlist, DEF.
 define eco_check
 $(PYTHON) eco/eco_netlist.py --check --layout-netlist $(1) --layout-def $(2) --patched $(ECO_SYNTH) \
-	--liberty $(SLOW_LIB_FILES) $(ADDITIONAL_LIBS) --scan-swap $(SCAN_SWAP_CELLS)
+	--liberty $(SLOW_LIB_FILES) $(ADDITIONAL_LIBS) --scan-swap $(SCAN_SWAP_CELLS) --taken $(ECO_TAKEN)
 endef
 
 # ROUTING
+# The routed hold margin of the main flow, which the new paths keep
+export ECO_HOLD_MARGIN = 5
 ECO_ROUTE_DB = $(ECO_RESULTS)/5_route.odb
 
 .PHONY: eco-route
@@ -169,11 +195,15 @@ ECO_CHECKS_DIR = $(ECO_DIR)/checks
 ECO_CHECK_NETLIST = $(abspath $(ECO_FINAL_NETLIST))
 ECO_CHECK_DEF = $(abspath $(ECO_FINAL_DEF))
 
-# New registers join the chains where the tree puts them, so the clk chains
-# may differ by one flop more for each of them.
-ECO_CHAIN_SPREAD ?= 25
+.PHONY: eco-signoff eco-check-cases eco-masks
 
-.PHONY: eco-signoff eco-check-cases
+# MASKS TO RE-CUT
+# The GDS layers that differ from the base release's, by XOR of their
+# shapes. Cells, M1 and the layers above M7 must show no difference.
+ECO_BASE_LAYERS = GATE V0 M1 V7 M8 V8 M9
+eco-masks: $(ECO_FINAL_GDS) $(FINAL_GDS)
+	$(PYTHON) eco/mask_diff.py --before $(FINAL_GDS) --after $(ECO_FINAL_GDS) --tech $(KLAYOUT_TECH_FILE) \
+		--base $(ECO_BASE_LAYERS) --threads $(THREADS) --report $(ECO_REPORTS)/masks.rpt
 
 # Each case changes the edited netlist by a sed script, and the check must
 # then fail.
@@ -199,8 +229,9 @@ eco-signoff: $(ECO_CONFIG) eco
 		XCHECK_RTL="$(ECO_RTL_FILES)" || status=1; \
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO_CHECK_NETLIST) CHECKS_DIR=$(ECO_CHECKS_DIR) || status=1; \
 	$(MAKE) --no-print-directory slvt-share NETLIST=$(ECO_CHECK_NETLIST) || status=1; \
-	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(ECO_CHECK_DEF) SYNTH_NETLIST=$(abspath $(ECO_SYNTH)) \
-		CHECK_FLOORPLAN_ARGS="--chain-spread $(ECO_CHAIN_SPREAD)" || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(ECO_CHECK_DEF) SYNTH_NETLIST=$(abspath build/flow/results/1_synth.v) \
+		CHECK_FLOORPLAN_ARGS="--spares-taken $(ECO_TAKEN)" || status=1; \
+	$(MAKE) --no-print-directory eco-masks || status=1; \
 	$(MAKE) --no-print-directory bus-report DEF=$(ECO_CHECK_DEF) BUS_DIR=$(ECO_DIR)/bus || status=1; \
 	$(MAKE) --no-print-directory check-views BUILD_DIR=$(ECO_FLOW) || status=1; \
 	exit $$status

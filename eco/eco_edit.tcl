@@ -6,7 +6,6 @@ read_db $::env(ECO_START_DB)
 source flow/corners.tcl
 source flow/tree_constraints.tcl
 set block [ord::get_db_block]
-set db [ord::get_db]
 
 # The start as DEF, for the sign-off's comparison with the final layout
 write_def $::env(RESULTS_DIR)/e0_start.def
@@ -18,17 +17,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   $::env(ROUTING_LAYER_ADJUSTMENT)
 global_route -start_incremental
-
-# START CELLS
-# Every cell of the routed design is locked, so that legalization moves only
-# the new cells. The statuses are given back afterwards.
-set start_status [dict create]
-foreach inst [$block getInsts] {
-  dict set start_status [$inst getName] [$inst getPlacementStatus]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
 
 # EDIT COMMANDS
 # Nets whose pins change lose their wires before routing. Their names are
@@ -55,148 +43,75 @@ proc touch {net} {
   dict set ::touched [$net getName] 1
 }
 
+# Spare gates, ties and tie nets are do-not-touch, which also bars an
+# edit, so the mark is lifted for the edit and then put back.
 proc attach {inst pin net} {
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
     error "eco: [$inst getName] has no pin $pin"
   }
   set old [$iterm getNet]
+  set marked {}
+  foreach object [list $inst $old $net] {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend marked $object
+    }
+  }
   if {$old ne "NULL"} {
     touch $old
     $iterm disconnect
   }
   $iterm connect $net
   touch $net
+  foreach object $marked {
+    $object setDoNotTouch 1
+  }
 }
 
 proc eco_net {name} {
   odb::dbNet_create $::block $name
 }
 
-# The database keeps the brackets of a register's name escaped, as the
-# netlist of synthesis gives them. A new register's name is stored the same
-# way, or the DEF takes its brackets for a bus bit.
-proc new_cell {name master x y} {
-  set cell_master [$::db findMaster $master]
-  if {$cell_master eq "NULL"} {
-    error "eco: no master $master"
-  }
-  set name [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
-  set inst [odb::dbInst_create $::block $cell_master $name]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  lappend ::new_cells $inst
-  return $inst
-}
-
-proc eco_gate {name master x y pins} {
-  set inst [new_cell $name $master $x $y]
+# A spare gate leaves its tie for the function's nets.
+proc spare_gate {spare pins} {
+  set inst [find_inst $spare]
   foreach {pin net} $pins {
     attach $inst $pin [find_net $net]
   }
+  lappend ::taken $spare
 }
 
-# The pins from a flop's output to the next scan input on its chain, or to
-# the chain's output gate, through buffers that repair put on the way.
-proc chain_path {net} {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    set pin [[$iterm getMTerm] getName]
-    if {[string match SDFH* $master] && $pin eq "SI"} {
-      return [list $iterm]
-    }
-    if {[string match scan_out_gate_* [$inst getName]] && $pin eq "B"} {
-      return [list $iterm]
-    }
-    if {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output eq "NULL"} continue
-      set rest [chain_path $output]
-      if {[llength $rest]} {
-        return [concat [list $iterm] $rest]
-      }
-    }
-  }
-  return {}
-}
-
-# Where the chain is cut for a new flop: at the first pin from which the
-# way to the next scan input serves the chain alone. A buffer that also
-# drives functional loads stays on its net.
-proc chain_cut {net} {
-  set path [chain_path $net]
-  if {![llength $path]} {
-    return ""
-  }
-  set cut [expr {[llength $path] - 1}]
-  for {set index [expr {$cut - 1}]} {$index >= 0} {incr index -1} {
-    set output [[[lindex $path $index] getInst] findITerm Y]
-    if {[llength [[$output getNet] getITerms]] != 2} break
-    set cut $index
-  }
-  return [lindex $path $cut]
-}
-
-# A new flop takes the clock leaf and scan enable of its neighbour, and its
-# place in the chain right after it, which is its place in tree order.
-proc eco_register {name master neighbour data output} {
-  set beside [find_inst $neighbour]
-  lassign [$beside getLocation] x y
-  set inst [new_cell $name $master $x $y]
-  attach $inst D [find_net $data]
-  attach $inst QN [find_net $output]
-  attach $inst CLK [[$beside findITerm CLK] getNet]
-  attach $inst SE [[$beside findITerm SE] getNet]
-  set previous [[$beside findITerm QN] getNet]
-  set hop [chain_cut $previous]
-  if {$hop eq ""} {
-    error "eco: no scan chain after $neighbour"
-  }
-  attach [$hop getInst] [[$hop getMTerm] getName] [find_net $output]
-  attach $inst SI $previous
+# A spare flop leaves its tie for its data input. Its clock, scan enable and
+# chain keep their wires, and its output stays on the chain. It keeps its
+# name, so that placement and clock tree show no cell added or removed, and
+# the mapping's list names the register that it stands for.
+proc spare_flop {spare name data} {
+  attach [find_inst $spare] D [find_net $data]
+  lappend ::taken $spare
 }
 
 proc eco_connect {inst pin net} {
   attach [find_inst $inst] $pin [find_net $net]
 }
 
-proc eco_remove {name} {
-  set inst [find_inst $name]
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
-      touch $net
-      lappend nets $net
-    }
-  }
-  lappend ::removed_cells $name
-  odb::dbInst_destroy $inst
-  foreach net $nets {
-    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-      dict unset ::touched [$net getName]
-      odb::dbNet_destroy $net
-    }
-  }
+# A gate that the change leaves without a load stays in place, its inputs
+# on a low tie.
+proc spare_tie {inst pin net} {
+  attach [find_inst $inst] $pin [find_net $net]
+  lappend ::tied $inst/$pin
 }
 
 # EDITS
-set new_cells {}
-set removed_cells {}
-source $::env(ECO_EDITS)
+set cells_before [llength [$block getInsts]]
+set taken {}
+set tied {}
+source $::env(ECO_SPARE_EDITS)
 global_connect
-puts "eco: [llength $new_cells] cells added, [llength $removed_cells] removed, [dict size $touched] nets touched"
-
-# PLACEMENT
-detailed_placement
-check_placement -verbose
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $start_status $name]} continue
-  $inst setPlacementStatus [dict get $start_status $name]
+if {[llength [$block getInsts]] != $cells_before} {
+  error "eco: the cell count changed from $cells_before to [llength [$block getInsts]]"
 }
+puts "eco: [llength $taken] spares taken, [llength $tied] inputs tied, no cell added or moved, [dict size $touched] nets touched"
 
 # GLOBAL ROUTE
 # Every net whose pins changed is routed again from its pins.

@@ -384,6 +384,25 @@ class Simulation:
         return self.support_memo[net]
 
 
+def clock_root(netlist, net):
+    """The port that clocks a net, or 'gated' behind a clock gate."""
+    for _ in range(64):
+        driver = netlist.drivers.get(net)
+        if driver is None:
+            return None
+        instance, pin = driver
+        if instance == "port":
+            return pin
+        master, pins = netlist.cells[instance]
+        if master.startswith("ICG"):
+            return "gated"
+        inputs = [p for p in pins if p in netlist.library[master][1]]
+        if len(inputs) != 1:
+            return None
+        net = pins[inputs[0]]
+    return None
+
+
 # PLACEMENT OF THE LAYOUT
 
 def def_locations(path):
@@ -415,6 +434,7 @@ def main():
     parser.add_argument("--report")
     parser.add_argument("--check", action="store_true",
                         help="compare an edited layout with the patched netlist, and write no edits")
+    parser.add_argument("--taken", help="spares taken by a metal-only change, with the registers they stand for")
     args = parser.parse_args()
     if not args.check and not (args.out and args.report):
         parser.error("--out and --report are needed unless --check is given")
@@ -436,7 +456,20 @@ def main():
 
     # REGISTER PAIRS
     # A one-bit bus that the patch widens gets a [0] in its register names.
-    layout_registers = {register_base(i): i for i in layout.cells if layout.sequential(i)}
+    # A spare flop that a metal-only change takes keeps its name in the
+    # layout and stands for its register.
+    stands_for = {}
+    if args.taken:
+        with open(args.taken) as handle:
+            for line in handle:
+                words = line.split()
+                if words and words[0] == "taken" and words[1] != words[2]:
+                    stands_for[words[1]] = words[2]
+
+    def layout_base(instance):
+        return register_base(stands_for.get(instance, instance))
+
+    layout_registers = {layout_base(i): i for i in layout.cells if layout.sequential(i)}
     patched_registers = {register_base(i): i for i in patched.cells if patched.sequential(i)}
     pair = {}
     for base, instance in patched_registers.items():
@@ -445,10 +478,10 @@ def main():
         elif base.endswith("[0]") and base[:-3] in layout_registers and base[:-3] not in patched_registers:
             pair[instance] = layout_registers[base[:-3]]
     added = sorted(i for i in patched_registers.values() if i not in pair)
-    layout_key = {instance: register_base(instance) for instance in layout.cells}
+    layout_key = {instance: layout_base(instance) for instance in layout.cells}
     patched_key = {}
     for instance in patched.cells:
-        patched_key[instance] = register_base(pair[instance]) if instance in pair else "new:" + register_base(instance)
+        patched_key[instance] = layout_base(pair[instance]) if instance in pair else "new:" + register_base(instance)
 
     layout_sim = Simulation(layout, lambda i: layout_key[i], functions)
     patched_sim = Simulation(patched, lambda i: patched_key[i], functions)
@@ -498,9 +531,19 @@ def main():
             print(f"FAIL eco check: register {name} of the patched netlist is missing")
         for key in changed:
             print(f"FAIL eco check: {key[0]} {key[1]} differs from the patched netlist")
-        verdict = "PASS" if not missing and not changed else "FAIL"
+        # A taken spare flop runs on its register's clock: a flop of the
+        # other clock of the pair would pass timing as a crossing.
+        wrong_clock = []
+        for spare, name in sorted(stands_for.items()):
+            patched_clock = clock_root(patched, patched.cells[patched_registers[register_base(name)]][1]["CLK"])
+            layout_clock = clock_root(layout, layout.cells[spare][1]["CLK"])
+            if patched_clock != layout_clock:
+                wrong_clock.append(spare)
+                print(f"FAIL eco check: spare {spare} for {name} is clocked by {layout_clock}, not {patched_clock}")
+        verdict = "PASS" if not missing and not changed and not wrong_clock else "FAIL"
         print(f"eco check: {verdict} ({compared} endpoints compared over {PATTERNS} patterns, "
-              f"{len(missing)} registers missing, {len(changed)} endpoints differ)")
+              f"{len(missing)} registers missing, {len(changed)} endpoints differ, "
+              f"{len(wrong_clock)} spare flops on a wrong clock)")
         return 0 if verdict == "PASS" else 1
 
     if not added and not changed:

@@ -45,9 +45,9 @@ report_slacks "routed edit"
 
 # HOLD AT THE EDIT
 # The data pins of registers on the nets that the edit touched keep the
-# main flow's hold margin. Paths elsewhere met hold at sign-off and are
-# left as they are, so the repair is a delay cell before each such pin,
-# not the general hold repair.
+# main flow's hold margin. A metal-only change cannot add a delay cell, so
+# a pin under the margin stops the stage here. It is then listed in
+# eco/spare_hold.txt, and the mapping puts a spare delay cell in front of it.
 set touched_pins {}
 set file [open $::env(RESULTS_DIR)/e1_touched_nets.txt]
 foreach name [split [string trim [read $file]] "\n"] {
@@ -63,47 +63,21 @@ foreach name [split [string trim [read $file]] "\n"] {
 }
 close $file
 set touched_pins [lsort -unique $touched_pins]
-puts "hold: [llength $touched_pins] register data pins on touched nets"
 
-set delay_cell [lindex $::env(HOLD_BUFFER_CELLS) 0]
-set delays 0
-for {set round 1} {$round <= 4} {incr round} {
-  set short {}
-  foreach name $touched_pins {
-    set slack [get_property [get_pins $name] slack_min]
-    if {$slack < $::env(HOLD_SLACK_MARGIN)} {
-      lappend short $name
-    }
+set short {}
+set out [open $::env(REPORTS_DIR)/e2_hold_pins.rpt w]
+foreach name $touched_pins {
+  set slack [get_property [get_pins $name] slack_min]
+  puts $out "$name [format %.1f $slack]"
+  if {$slack < $::env(ECO_HOLD_MARGIN)} {
+    lappend short $name
   }
-  puts "hold: round $round, [llength $short] touched pins under the margin"
-  if {![llength $short]} break
-  global_route -start_incremental
-  foreach name $short {
-    set iterm [$block findITerm $name]
-    lassign [[$iterm getInst] getLocation] x y
-    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name] \
-      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-      -buffer_name eco_hold -net_name eco_hold_net
-    incr delays
-  }
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_hold* [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  set locked {}
-  global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/e2_route_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -verbose 0
-  read_extraction
 }
-report_slacks "after $delays delay cells at the edit"
+close $out
+puts "hold: [llength $touched_pins] register data pins on touched nets, [llength $short] under the margin"
+if {[llength $short]} {
+  error "hold: under the margin of $::env(ECO_HOLD_MARGIN) ps: [join $short {, }]"
+}
 
 # ROUTER CHECK
 set drc_report $::env(REPORTS_DIR)/e2_route_drc.rpt

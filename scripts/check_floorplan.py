@@ -170,6 +170,7 @@ def main():
     parser.add_argument("--config", nargs="+", required=True, help="flow settings, later files override earlier ones")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--spares-taken", help="spares that a metal-only change took, and gate inputs it tied")
     parser.add_argument("--chain-spread", type=int, default=1,
                         help="most flops by which the clk chains may differ")
     args = parser.parse_args()
@@ -525,6 +526,21 @@ def main():
                 found.append(f"{comp}/{pin}")
         return found
 
+    # A spare that a change took serves the function, and a gate that the
+    # change left without a load may have its inputs on a cluster's tie.
+    taken = set()
+    tied = set()
+    if args.spares_taken:
+        with open(args.spares_taken) as listing:
+            for line in listing:
+                words = line.split()
+                if words and words[0] == "taken":
+                    taken.add(words[1])
+                elif words and words[0] == "tied":
+                    tied.add(tuple(words[1].rsplit("/", 1)))
+        if not taken:
+            results.check("spares_taken", False, f"no taken spare in {args.spares_taken}")
+
     pins_of = defaultdict(list)
     for comp, pin in pin_net:
         if comp.startswith("spare_"):
@@ -535,10 +551,13 @@ def main():
     for cluster, names in clusters.items():
         tie_nets = {pin_net.get((n, "L")) for n in names if components[n][0] == tie_low} - {None}
         for net in tie_nets:
-            if len(loads.get(net, [])) > fanout or any(not c.startswith(f"spare_{cluster}_") for c, _ in loads.get(net, [])):
+            if len(loads.get(net, [])) > fanout or any(not c.startswith(f"spare_{cluster}_") and (c, p) not in tied
+                                                          for c, p in loads.get(net, [])):
                 overloaded.append(net)
         for name in names:
             master = components[name][0]
+            if name in taken:
+                continue
             if master in (tie_low, tie_high):
                 output = pin_net.get((name, "L" if master == tie_low else "H"))
                 if master == tie_high and output is not None and loads.get(output):
@@ -561,11 +580,12 @@ def main():
                 if pin_net.get((name, pin)) not in tie_nets:
                     untied.append(f"{name}/{pin}")
     results.check("spare_ties", not untied and not overloaded,
-                  f"every spare input on a low tie of its own cluster, at most {fanout} inputs a tie"
+                  f"every free spare input on a low tie of its own cluster, at most {fanout} inputs a tie"
+                  + (f" ({len(taken)} spares taken, {len(tied)} dead gate inputs tied)" if args.spares_taken else "")
                   + (f"; untied: {', '.join(sorted(untied)[:4])}" if untied else "")
                   + (f"; overloaded or shared ties: {', '.join(sorted(overloaded)[:4])}" if overloaded else ""))
     results.check("spare_outputs", not driving,
-                  "no spare output on a functional net (flop outputs on the chain alone)"
+                  "no free spare output on a functional net (flop outputs on the chain alone)"
                   + (f"; driving: {', '.join(sorted(driving)[:4])}" if driving else ""))
 
     def gated(net):

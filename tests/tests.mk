@@ -50,8 +50,9 @@ ci: model-test unit-test bench-signoff ci-flow checks checks-cases bus-report
 
 # WHOLE SIGN-OFF
 # The layout from the RTL to the GDS, then the sign-off command and the
-# project's own checks on the final netlist and layout. Every step runs,
-# and the target fails if any of them failed.
+# project's own checks on the final netlist and layout, then the same for
+# the ECO on that layout. Every step runs, and the target fails if any of
+# them failed.
 # SIGNOFF_ARGS passes --record or --release to the command.
 SIGNOFF_OUT = build/signoff/dde
 SIGNOFF_ARGS ?=
@@ -65,4 +66,5 @@ signoff: gds views
 	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory bus-report DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
