@@ -78,8 +78,31 @@ the bars are 26 of 30 and 14 of 20. The first draws left eight survivors.
 Two got better tests: an abort mark that arrives while the previous strip
 still flushes (the markers case now repeats strip 0), and the exact cycle
 of ``bvalid`` and of a read right after a write (the registers run). The
-run after that caught 26 of 30 and 18 of 20. The six that remain change no
-port in any functional test we can write:
+run after that caught 26 of 30 and 18 of 20.
+
+The chip enable of slice 2's cell bank left on while ``scan_en`` is high was
+one of the survivors of that run, because the extra bench only asks that
+some descriptor near its window differs. It is now caught by an assertion
+in ``tests/scan_en/dde_chip_enable_check.sv``, which the extra bench
+compiles. At every rising edge of a macro's clock, the macro's ``ce_in``
+must be low while the top-level ``scan_en`` port is high. The file binds
+the check into the three macro modules, so every SRAM instance has one.
+We bind to the macros and not to the wrappers because the mutants check
+simulates a flattened netlist, in which the wrappers are gone and the
+macros are the only SRAM instances. The reference is the top port and not
+the wrapper's input, so a ``scan_en`` cut on its way to one wrapper is seen
+as well.
+
+On copies of the RTL with the ``scan_en`` term removed from each wrapper in
+turn, or with slice 2's cell bank given a low ``scan_en``, the
+``+test=scan_en`` run fails on this assertion at that macro's first access
+inside the window. With the term removed from all three wrappers and the
+run let go on past its first error, all 17 macros fail it, so the window
+reaches every SRAM instance. On the design it passes. In the mutants check with the
+assertion, the mutant fails that run, and the draws give 27 of 30 and 18 of
+20. At a release only the design's own testbench counts, and it still gives
+26 of 30. The five that remain change no port in any functional test we can
+write:
 
 .. list-table::
    :header-rows: 1
@@ -92,14 +115,6 @@ port in any functional test we can write:
    * - ``dde_output`` occupancy bit 13 never cleared
      - at 16 lanes the beats of a descriptor arrive on consecutive cycles,
        so the FIFO is never empty with its read pointer inside a group
-   * - SRAM chip enable not gated by ``scan_en`` (slice 2's cell bank)
-     - the design's twelve runs hold ``scan_en`` low, since raising it would
-       shift the chains of the netlist in the gate-level runs. The RTL-only
-       extra bench raises it, but it only asks that some descriptor near
-       the window differs: with this mutant 981 beats differ instead of
-       952, and the run passes. A test that ties each cell bank's lost
-       reads to the descriptors they feed was tried and does not run (see
-       below); the survivor stays a miss
    * - bit 8 of a stored cell value stuck at 0
      - no image gives a cell value of 256: the gradients of columns x and
        x + 2 share a pixel, which bounds a cell at 221 (the specification

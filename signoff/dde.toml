@@ -41,10 +41,12 @@ reason = "the scan chains are stitched after global placement; the RTL leaves sc
 # A bench of the RTL alone with scan_en raised over a few pixels: the SRAM
 # chip enables are held off, so the bank accesses of those cycles are lost and
 # the descriptors near them differ from the model, while all others match. It
-# reaches the chip enables' scan_en term, which the twelve runs hold low.
+# reaches the chip enables' scan_en term, which the twelve runs hold low. The
+# bound assertion fails if any macro's chip enable is high while the top's
+# scan_en is high.
 [[extra_bench]]
 top = "dde_tb"
-files = ["tb/dde_tb.sv"]
+files = ["tb/dde_tb.sv", "tests/scan_en/dde_chip_enable_check.sv"]
 plusargs = ["+test=scan_en"]
 
 [vars]
