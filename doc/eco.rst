@@ -45,9 +45,13 @@ Each stage saves a database, and ``make eco`` runs them in order.
      - ``build/eco/src``: ``rtl/`` and ``tb/`` with ``eco/rtl.patch`` and
        ``eco/tb.patch`` applied
    * - synthesis
-     - the main flow's synthesis script and settings, with only the
-       cluster's kinds of cell (``ECO_SPARE_KINDS``)
-     - ``1_synth.v`` of the patched RTL
+     - the main flow's synthesis script and settings
+     - ``1_synth.v`` of the patched RTL, which the proof, the ECO check
+       and the sign-off compare the layout with
+   * - synthesis for spares
+     - the same, with only the cluster's kinds of cell
+       (``ECO_SPARE_KINDS``)
+     - ``spares/results/1_synth.v``, from which the patch is taken
    * - netlist edits
      - ``eco/eco_netlist.py``
      - ``e0_edits.tcl``: cells of the patch, pins to connect, cells left
@@ -72,7 +76,11 @@ Each stage saves a database, and ``make eco`` runs them in order.
 Synthesis for spares
 --------------------
 
-The patched RTL is synthesized with every cell of the library barred but
+The patched RTL is synthesized twice. The netlist of the main flow's
+settings has the structure of the release's own synthesis, so the
+sign-off's proof decides every register of the layout against it. With a
+netlist of the cluster's kinds alone, 288 registers behind the front end's
+multipliers stayed undecided. For the patch, the patched RTL is synthesized with every cell of the library barred but
 the cluster's kinds: ``INVx1``, ``NAND2x1``, ``NOR2x1``, ``AOI22x1``,
 ``OAI22x1``, ``XOR2x2``, the delay cell ``HB1xp67`` (which synthesis needs
 as its buffer), the ties, and ``DFFHQNx1``, which stands for the cluster's

@@ -55,19 +55,33 @@ ECO_EDIT_DB = $(ECO_RESULTS)/e1_edit.odb
 .PHONY: eco-synth eco-edits eco-edit
 
 # SYNTHESIS OF THE COPY
-# The same synthesis script and settings as the frozen design, with only the
-# kinds of cell that a spare cluster holds. The plain flop stands for the
-# cluster's scan flop, and the delay cell serves as the buffer that
-# synthesis needs. The file list is given on the command line, because this
-# make exports the main design's list to the make below.
-ECO_SPARE_KINDS = INVx1 NAND2x1 NOR2x1 AOI22x1 OAI22x1 XOR2x2 HB1xp67 DFFHQNx1 TIEHIx1 TIELOx1
-ECO_DONT_USE = $(shell $(PYTHON) eco/library_cells.py --except $(ECO_SPARE_KINDS) --liberty $(LIB_FILES))
-
-eco-synth: $(ECO_SRC)/patched eco/library_cells.py
-	$(MAKE) --no-print-directory synth BUILD_DIR=$(ECO_FLOW) DESIGN_JSON=$(ECO_DESIGN_JSON) RTL_FILES="$(ECO_RTL_FILES)" \
-		DONT_USE_CELLS="$(ECO_DONT_USE)"
+# The same synthesis script and settings as the frozen design. This netlist
+# is the one that the proof, the ECO check and the sign-off compare the
+# layout with, because its structure follows the release's own synthesis.
+# The file list is given on the command line, because this make exports the
+# main design's list to the make below.
+eco-synth: $(ECO_SRC)/patched
+	$(MAKE) --no-print-directory synth BUILD_DIR=$(ECO_FLOW) DESIGN_JSON=$(ECO_DESIGN_JSON) RTL_FILES="$(ECO_RTL_FILES)"
 
 $(ECO_SYNTH): eco-synth ;
+
+# SYNTHESIS FOR SPARES
+# The same again with only the kinds of cell that a spare cluster holds.
+# The plain flop stands for the cluster's scan flop, and the delay cell
+# serves as the buffer that synthesis needs. The patch is taken from this
+# netlist.
+ECO_SPARE_KINDS = INVx1 NAND2x1 NOR2x1 AOI22x1 OAI22x1 XOR2x2 HB1xp67 DFFHQNx1 TIEHIx1 TIELOx1
+ECO_DONT_USE = $(shell $(PYTHON) eco/library_cells.py --except $(ECO_SPARE_KINDS) --liberty $(LIB_FILES))
+ECO_SPARE_FLOW = $(ECO_DIR)/spares
+ECO_SPARE_SYNTH = $(ECO_SPARE_FLOW)/results/1_synth.v
+
+.PHONY: eco-spare-synth
+
+eco-spare-synth: $(ECO_SRC)/patched eco/library_cells.py
+	$(MAKE) --no-print-directory synth BUILD_DIR=$(ECO_SPARE_FLOW) DESIGN_JSON=$(ECO_DESIGN_JSON) RTL_FILES="$(ECO_RTL_FILES)" \
+		DONT_USE_CELLS="$(ECO_DONT_USE)"
+
+$(ECO_SPARE_SYNTH): eco-spare-synth ;
 
 # A stage is remade when the content of its inputs changes: a file that is
 # written again unchanged keeps its date.
@@ -78,10 +92,10 @@ endef
 # NETLIST EDITS
 eco-edits: $(ECO_EDITS)
 
-$(ECO_EDITS): $(ECO_SYNTH) $(ECO_START_NETLIST) $(ECO_START_DEF) eco/eco_netlist.py flow/config.mk
+$(ECO_EDITS): $(ECO_SPARE_SYNTH) $(ECO_START_NETLIST) $(ECO_START_DEF) eco/eco_netlist.py flow/config.mk
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	$(PYTHON) eco/eco_netlist.py --layout-netlist $(ECO_START_NETLIST) --layout-def $(ECO_START_DEF) \
-		--patched $(ECO_SYNTH) --liberty $(SLOW_LIB_FILES) $(ADDITIONAL_LIBS) \
+		--patched $(ECO_SPARE_SYNTH) --liberty $(SLOW_LIB_FILES) $(ADDITIONAL_LIBS) \
 		--scan-swap $(SCAN_SWAP_CELLS) --out $@.new --report $(ECO_REPORTS)/e0_edits.rpt
 	$(call keep_if_same,$@)
 
@@ -98,7 +112,7 @@ eco-spares: $(ECO_SPARES)
 
 $(ECO_SPARES): $(ECO_EDITS) $(ECO_START_NETLIST) $(ECO_START_DEF) eco/spare_map.py eco/spare_hold.txt
 	$(PYTHON) eco/spare_map.py --edits $(ECO_EDITS) --layout-netlist $(ECO_START_NETLIST) \
-		--layout-def $(ECO_START_DEF) --patched $(ECO_SYNTH) --clusters $(ECO_CLUSTERS) \
+		--layout-def $(ECO_START_DEF) --patched $(ECO_SPARE_SYNTH) --clusters $(ECO_CLUSTERS) \
 		--liberty $(SLOW_LIB_FILES) $(ADDITIONAL_LIBS) --tie-fanout $(SPARE_TIE_FANOUT) \
 		--hold-pins eco/spare_hold.txt --out $@.new --taken $(ECO_TAKEN) --report $(ECO_REPORTS)/e0_spares.rpt
 	$(call keep_if_same,$@)
