@@ -287,8 +287,9 @@ comes every ``ALIGN`` cycles, so a write of 1 to bit 2 leaves the bit set
 (at 16 lanes the hold never drops) or it is set again within two
 ``s_axi_aclk`` cycles (at 8 lanes). The controller sees a beat taken at
 edge ``T`` from the cycle after edge ``T + 2``. The slot grid and the
-commit of a final pass are internal, so the testbench checks the setting
-edge as a bound from the ports.
+commit of a final pass are internal. In a steady stream the numbers above
+fix the withheld slot from the ports, and the testbench checks the setting
+edge there.
 
 With the matcher always ready, credit never holds a slot back, so the bit
 stays clear and the workload's rate is unchanged. A matcher stall while the
@@ -449,7 +450,8 @@ counts below, and the testbench checks them.
        is lost. One whose ``E3`` is ``R`` sets the bit if ``E3`` is an
        ``s_axi_aclk`` edge, so that case is free, and one whose ``E3``
        comes before ``R`` sets it. In reset no slot is withheld
-   * - ``s_axi_aresetn`` sampled high again
+   * - ``s_axi_aresetn`` sampled high again (``OUTPUT_STALL`` from
+       release 1.4)
      - ``awready``, ``wready`` and ``arready`` are high in the first
        ``s_axi_aclk`` cycle after the edge that samples it high. A read of
        ``STATUS`` taken at the first edge after it returns
