@@ -23,7 +23,7 @@ define unit_run
 	@echo "$(1): $$(tail -1 $(UNIT_DIR)/$(1).log)"
 endef
 
-.PHONY: model-test unit-test bench-signoff eco-bench benches ci signoff
+.PHONY: model-test unit-test bench-signoff eco-bench ci signoff
 
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
@@ -46,15 +46,11 @@ unit-test:
 bench-signoff:
 	signoff run signoff/dde.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench
 
-# The ECO's design file and testbench on the patched copy of the RTL. The
-# two benches build side by side, to keep CI short.
+# The ECO's design file and testbench on the patched copy of the RTL
 eco-bench: eco-src
 	signoff run signoff/dde_eco.toml --only design,bench -j $(THREADS) --out build/signoff/eco_bench
 
-benches:
-	$(MAKE) --no-print-directory -j 2 --output-sync=target bench-signoff eco-bench
-
-ci: model-test unit-test benches ci-flow checks checks-cases bus-report
+ci: model-test unit-test bench-signoff eco-bench ci-flow checks checks-cases bus-report
 
 # WHOLE SIGN-OFF
 # The layout from the RTL to the GDS, then the sign-off command and the
