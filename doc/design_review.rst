@@ -13,7 +13,7 @@ E-16). The spare-cell plan of release 1.3 was reviewed before its flow
 stage was written, against the requirements, the specification and the
 plan alone (S-1 to S-15). Rows M-1 onward review the output-stall change
 of release 1.4 from the requirements, the plan and the change's
-specification alone, and give the fix that each still needs. Every finding
+specification alone, and give the fix that each took. Every finding
 below changed the
 plan or the specification, or states why it did not, and names the test or
 run that covers it. Test names are bench runs (``+test=...`` of
@@ -506,11 +506,9 @@ r25 the release run.
        Both match the interface (``E3`` or ``E4``, read at ``E5`` or
        ``E6``).
      - sound
-     - None needed, because the specification's register table and the
-       interface agree edge by edge.
-     - bench run of the output-stall test with withheld slots at both
-       phases of ``s_axi_aclk`` and reads at every edge from ``E3`` to
-       ``E6``
+     - None needed.
+     - ``+test=registers +then=output_stall``, at both ``s_axi_aclk``
+       phases (r33)
    * - M-2
      - Read at the setting edge. The row in "When requests meet" says that
        the read returns the bit clear. With the bit still set by an
@@ -518,10 +516,11 @@ r25 the release run.
        setting edge of a new withheld slot returns it set. This is E-6
        again.
      - minor
-     - The row should say that the read returns the value from before the
-       set, as the interface's section on the output stall already does.
-     - bench run of the output-stall test with a read at the setting edge
-       while the bit is already set
+     - The interface now says that the read returns the value from
+       before the set.
+     - ``+test=registers +then=output_stall`` (read at the setting
+       edge); a read at the setting edge with the bit already set is not
+       run
    * - M-3
      - Write of 1 at the setting edge, and during a stall. Set wins, which
        is right for one event. At 16 lanes a stall withholds a decision
@@ -535,12 +534,12 @@ r25 the release run.
        one ``s_axi_aclk`` cycle. "Every second cycle" and "8-cycle
        spacing" are true at 16 lanes only.
      - minor
-     - The interface should say that at 16 lanes a write of 1 during a
-       stall leaves the bit set, and give the decision period as ``ALIGN``
-       cycles and the spacing as ``SLOT_CYCLES``. The specification's
-       sentence on keeping the hold high should name 16 lanes.
-     - bench run of the output-stall test at 16 and 8 lanes with a write
-       of 1 in mid-stall and reads after it
+     - The interface gives the decision period as ``ALIGN`` cycles and
+       the spacing as ``SLOT_CYCLES``, and says that at 16 lanes a write
+       of 1 during a stall leaves the bit set. The specification names
+       both lane counts.
+     - ``+test=registers +then=output_stall`` (clear during a stall
+       overridden, 16 lanes). The 8-lane build is not run
    * - M-4
      - ``OUTPUT_STALL`` set at the same edge as ``FRAME_SENT`` or
        ``MARKER_ERROR``. Each bit has its own set term, so both are set
@@ -554,10 +553,10 @@ r25 the release run.
        at ``T + 6`` or ``T + 7``. A marker error can be placed to meet the
        stall.
      - sound
-     - None needed. The outcome holds wherever the meeting can occur, and
-       the testbench reaches it with ``MARKER_ERROR``.
-     - bench run of the output-stall test with a marker error that sets
-       ``MARKER_ERROR`` at the stall's setting edge
+     - None needed.
+     - ``+test=registers +then=output_stall`` (frame end with all three
+       bits set, a write of 1 to bit 2 leaves bits 0 and 1). The same-
+       edge meeting with ``MARKER_ERROR`` is not run
    * - M-5
      - Stall in a flush, and at a marker error. Flush and drain slots need
        the same credit as pixel slots, so a stall withholds them and sets
@@ -567,9 +566,9 @@ r25 the release run.
        input unit's own hold. With the DMA idle and no flush or drain
        running no slot is due, so the same stall sets nothing.
      - sound
-     - None needed, because each bit is set by its own event.
-     - bench run of the output-stall test with stalls in a flush, in the
-       drain after a marker error and with the DMA idle
+     - None needed.
+     - ``+test=registers +then=output_stall`` (flush stall, idle stall).
+       A stall in the drain after a marker error is not run
    * - M-6
      - Core reset alone during a stall, and a withheld slot at the edge
        the reset takes effect. With ``R`` at edge 100, a slot with ``E1``
@@ -580,10 +579,10 @@ r25 the release run.
        no slot is withheld in reset, and after it no slot can be withheld
        before two descriptors are committed, thousands of cycles later.
      - sound
-     - None needed, because this is the interface's reset rule.
-     - bench run with ``rst_n`` timed so that ``E1`` falls from ``R - 3``
-       to ``R`` at both phases of ``s_axi_aclk``, and the four-state reset
-       check on the ECO's netlist
+     - None needed.
+     - not run: the bench does not place ``R`` against ``E1`` to ``E3``;
+       the four-state reset check on the ECO's netlist (r33) covers the
+       reset values
    * - M-7
      - Access in the first cycle after a core reset. The interface says
        that a read then returns ``OUTPUT_STALL`` "as it was before the
@@ -593,10 +592,10 @@ r25 the release run.
        the core reset also changes it, since the AXI domain is not in
        reset.
      - minor
-     - The row should say that the read returns the bit as edge ``R`` left
-       it, changed since only by writes and AXI resets.
-     - bench run with a read and a write of 1 in the first ``s_axi_aclk``
-       cycle after the core leaves reset
+     - The interface now says that the read returns the bit as edge
+       ``R`` left it.
+     - ``+test=registers +then=output_stall`` (core reset during a
+       stall, read in the first ``s_axi_aclk`` cycle after it)
    * - M-8
      - AXI reset alone during a stall at 16 lanes, with ``s_axi_aresetn``
        sampled low at ``s_axi_aclk`` edges 200 to 210 and high at 212. The
@@ -607,8 +606,8 @@ r25 the release run.
        whose ``E3`` is 211 or 212 sets the bit at 212.
      - sound
      - None needed.
-     - bench run of the output-stall test with an AXI reset alone in
-       mid-stall and a read and a write at the first edge after it
+     - ``+test=registers +then=output_stall`` (AXI reset at the setting
+       edge and the edge before, during a stall, and idle)
    * - M-9
      - Stall that ends before the event reaches the west. In back-to-back
        slots a one-cycle ``desc_ready`` drop at ``S + 13`` delays the
@@ -620,10 +619,11 @@ r25 the release run.
        sets nothing, for example a one-cycle drop while slots run 10
        cycles apart, or any stall while at most 8 beats are committed.
      - minor
-     - The row should read "withheld slot whose matcher stall ends before
-       the bit is set".
-     - bench run of the output-stall test with short stalls that do and do
-       not withhold a slot
+     - The interface row now reads "withheld slot whose matcher stall
+       ends before the bit is set", and a stall that withholds no slot
+       sets nothing.
+     - ``+test=registers +then=output_stall`` (one held beat in a steady
+       stream)
    * - M-10
      - The setting edge is given from ``D``, a decision cycle that no port
        shows. With the DMA at 133 Mpixel/s slots start 8 or 10 cycles
@@ -636,12 +636,14 @@ r25 the release run.
        ports, so a testbench written from the interface cannot tell
        whether the bit must be set.
      - moderate
-     - The interface should state the slot grid's origin (the edge at
-       which the core leaves reset) and the cycle of a final pass's commit
-       relative to its first beat at ``desc_valid``, or give a port-level
-       rule, such as a stall length that always sets the bit while pixels
-       wait at ``pix_valid``, with shorter stalls free.
-     - bench run of the output-stall test checked against that rule
+     - The interface says that in a steady stream its numbers fix the
+       withheld slot from the ports. The testbench derives the decision
+       cycle from a one-cycle hold of a stream's last beat, confirms it
+       by the gap that the late slot leaves, and checks the setting edge
+       exactly there. Elsewhere it takes the bit as free after a waiting
+       beat, until a clear 200 cycles later.
+     - ``+test=registers +then=output_stall``; the other eleven runs
+       hold bit 2 at 0 where no beat waited
    * - M-11
      - The interface says the bit tells software that the matcher's
        back-pressure slowed the engine "so that the pixel rate fell below
@@ -651,10 +653,11 @@ r25 the release run.
        bit, and the 148.5 M/s headroom then drains the backlog without
        ``pix_ready`` falling. The DMA's rate is unchanged.
      - minor
-     - The interface should say that the bit reports a slot held back by
-       the output credit, which need not have throttled the DMA.
-     - bench run of the output-stall test with a short stall at 133
-       Mpixel/s (bit set, ``pix_ready`` high throughout)
+     - The interface now says that the bit reports a slot held back by
+       the output credit, which slows the engine below the DMA's rate
+       once it lasts.
+     - none beyond the bench's setting rule; a short stall at 133
+       Mpixel/s is not run
    * - M-12
      - "With the matcher always ready the bit stays clear", from the flow
        control arithmetic. Slot ``n`` starts at ``S`` and its eighth
@@ -668,9 +671,9 @@ r25 the release run.
        frame.
      - sound
      - None for release 1.4. A later change to the beat-sent return must
-       keep ``c`` at 15 or less, or deepen the FIFO to 24 beats.
-     - bench sustained workload with ``desc_ready`` high and a ``STATUS``
-       read per frame, flushes included (bit clear)
+       keep ``c`` at 15 or less, or deepen the FIFO.
+     - ``+test=workload`` on the patched RTL: bit 2 reads 0 and the rate
+       stays 142.6 Mpixel/s (r33)
    * - M-13
      - Spare flops against the clusters within 40 um. Within 40 um of the
        nearest point of the decision logic (x = 44 to 62 um, y = 86 to 101
@@ -686,9 +689,10 @@ r25 the release run.
        fits, and it uses up every ``clk`` spare within 40 um of the
        register unit.
      - sound
-     - None for release 1.4. The specification should note that the
-       register unit has no ``clk`` spare left within 40 um.
-     - floorplan check with the spares taken
+     - None. The mapping took ``clk`` flops of clusters 11 and 14
+       (slices 0 to 3) and the ``s_axi_aclk`` flop of cluster 5; the
+       spare report lists the flops left by region.
+     - floorplan check with the spares taken (r33); spare report in r32
    * - M-14
      - Spare flop on the wrong clock. Clusters 2 and 5, the nearest to the
        register unit, hold one flop of each clock (flop 0 on ``clk``, flop
@@ -709,12 +713,11 @@ r25 the release run.
        setup from the AXI inputs, which keep only 168 ps after their 674
        ps input delay.
      - moderate
-     - The mapping should treat a flop's clock as part of its kind, and
-       the ECO check should compare the clock of every taken flop with
-       that of its register in the patched netlist.
-     - ECO check (clock of each taken flop), and a bench run of the
-       output-stall test on the ECO's netlist with the core reset released
-       at both phases of ``s_axi_aclk``
+     - The mapping takes a flop's clock as part of its kind, and the ECO
+       check compares each taken flop's clock with its register's in the
+       patched netlist.
+     - ECO check; case ``eco_check_spare_wrong_clock.sed`` fails it
+       (r32)
    * - M-15
      - Hold with only the clusters' ``HB1xp67``. The crossing from the
        hold registers (``clk``) to the status bit (``s_axi_aclk``) needs 8
@@ -736,11 +739,12 @@ r25 the release run.
        ``s_axi_rdata[2]``, which sits behind the read-data clock gate,
        adds that branch's delay to the capture clock.
      - moderate
-     - The plan should estimate each new pin's hold need at FF before
-       mapping, allow a chain of delay cells from several clusters and
-       pairs of spare inverters as delay, and keep the delay cells that
-       already stand before a changed endpoint (M-16).
-     - the ECO's sign-off hold at FF and SS on extracted parasitics
+     - A touched pin under the 5 ps routed margin stops the route stage,
+       and the pins listed in ``eco/spare_hold.txt`` take a spare delay
+       cell. One pin needed it (``s_axi_rdata[2]``, -1.8 ps without,
+       +10.7 ps with one ``HB1xp67``). ``stall_status`` met hold with
+       none (+19.8 ps at the route stage).
+     - the ECO's sign-off hold at FF and SS (r33)
    * - M-16
      - Changed endpoint ``s_axi_rdata[2]``. In the 1.3 layout its data pin
        is fed from an ``AO221x1`` through an ``HB3xp67`` and an
@@ -751,12 +755,10 @@ r25 the release run.
        bypasses the old chain also loses the padding that this pin's hold
        needed.
      - moderate
-     - The plan should say that a changed endpoint keeps its cells. The
-       new term joins the old cone's output ahead of the existing delay
-       chain (an ``AOI22x1``, or a ``NAND2x1`` and an inverter, from
-       cluster 2), gates left without a load stay in place with their
-       inputs connected, and ``cells_removed`` is 0.
-     - ECO check, and the ECO's sign-off hold at FF on ``s_axi_rdata[2]``
+     - The old cone's five cells stay in place with their inputs tied,
+       so ``cells_removed`` is 0. The new cone bypasses the old delay
+       chain and takes one spare delay cell instead (M-15).
+     - ECO check, ``[frozen]`` figures, the ECO's sign-off hold (r33)
    * - M-17
      - Gate count against the clusters. The change needs 4 flops, 13 NOR2,
        7 NAND2, 6 INV, 3 OAI22 and 2 AOI22. The west and slices 0 to 3
@@ -772,17 +774,12 @@ r25 the release run.
        cluster 0 in the south-west corner (96 um). Either way x1 gates
        drive wires of 50 to 96 um where the plan assumes 40 um.
      - moderate
-     - The synthesis for spares should weigh each kind by its supply
-       nearby, so that a NOR2 can be an ``AOI22x1`` or ``OAI22x1`` with
-       inputs on the cluster's high tie, or a NAND2 with inverters.
-       Clusters 2, 5 and 8 then hold all but one of the functions (24
-       NOR2, NAND2, AOI22 and OAI22 cells against 20 two-input and 5
-       AND-OR gates), and a fourth cluster (4, 11 or 1) the rest within
-       about 50 um. The mapping should assign all cells together under a
-       distance bound and report the longest new net.
-     - ECO check of the mapping (kinds, distances, longest new net), and
-       the ECO's sign-off slew, capacitance and setup on extracted
-       parasitics
+     - Not changed: the mapping takes the nearest free spare cell by
+       cell. The farthest spare stands 55.8 um from its cell's place,
+       and 9 of the west region's 12 NOR2 are taken. It is listed as a
+       limit in :doc:`eco`.
+     - spare report (r32); the ECO's sign-off slew, capacitance and
+       setup (r33)
    * - M-18
      - Floorplan check on the ECO's layout. ``make eco-signoff`` runs the
        floorplan check, which requires each cluster's exact cells, every
@@ -792,11 +789,10 @@ r25 the release run.
        to the hold register's logic, so the check fails on three counts
        for every taken flop and on two for every taken gate.
      - moderate
-     - The check should read the ECO's list of taken spares, hold the
-       spare rules on the others, and check that each taken spare keeps
-       its place, clock, scan enable and chain. It should report the free
-       spares by region and kind.
-     - floorplan check with the spares taken
+     - The floorplan check reads the list of taken spares, holds the
+       spare rules on the free ones, and keeps clock, scan enable and
+       chain checks on all 108 spare flops.
+     - floorplan check with the spares taken (r33)
    * - M-19
      - Targets of a metal-only ECO. :doc:`eco` gives only the targets of
        release 1.2 (up to 200 cells added and 20 removed). Under them the
@@ -804,11 +800,11 @@ r25 the release run.
        hold, would pass release 1.4 with new cells, and nothing compares
        M1 and the layers below it with the release.
      - moderate
-     - Release 1.4 needs its own targets (cells added, removed and moved
-       all 0, a taken spare at its own place counting as none of them, and
-       the count of spares taken), and the ECO check should show that
-       every shape below V1 equals the release's.
-     - the ECO's sign-off ``[frozen]`` table, and the ECO check
+     - ``signoff/dde_eco.toml`` sets ``cells_added``, ``cells_removed``,
+       ``cells_moved`` and ``cells_resized`` at 0 and ``nets_rerouted``
+       at most 180. The mask comparison shows every layer below M2
+       unchanged in the GDS.
+     - ``[frozen]`` and goals, the mask comparison (r33)
    * - M-20
      - Lengths of the event's way. The specification says that "the whole
        way is under 60 um, well inside the plan's 120 um a stage", but
@@ -819,8 +815,6 @@ r25 the release run.
        the report covers only the buses of its table, and the event has no
        entry there.
      - minor
-     - The specification should give the ``credit_ok`` stage as it is,
-       about 100 to 130 um on the net that already feeds the decision
-       logic, and the bus plan should leave the timing to the sign-off or
-       add the event to its table with no station.
-     - the ECO's sign-off setup on the ``credit_ok`` path
+     - The specification gives the ``credit_ok`` stage as 100 to 130 um,
+       and the bus plan leaves the timing to the sign-off.
+     - the ECO's sign-off setup (r33)

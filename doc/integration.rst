@@ -50,6 +50,43 @@ delays below. Software that waits for a frame's descriptors polls
 ``STATUS.FRAME_SENT`` and clears it by writing 1 to bit 1. Release 1.2's
 views and layout come from its own commit (see the README).
 
+Release 1.4
+-----------
+
+Release 1.4 adds ``STATUS.OUTPUT_STALL`` (bit 2, see :doc:`interface`)
+as a metal-only change of release 1.3. Its four registers and 32 gates
+are spare cells of release 1.3, rewired in M2 to M7, so no cell is added,
+removed, moved or resized, and the LEF abstract is byte-identical to that
+of release 1.3. Software reads the bit once a frame beside ``FRAME_SENT``
+and clears it by writing 1 to bit 2. Software that ignores bit 2 sees no
+change, and with the matcher always ready the bit stays clear.
+
+The masks to re-cut are those of the layers that differ from release
+1.3's GDS in the layer-by-layer comparison of ``make eco-masks``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - compared with release 1.3
+   * - M2, M3, M4, M5, M6, M7
+     - changed: re-cut
+   * - V1, V2, V3, V4, V5, V6
+     - changed: re-cut
+   * - cell layers (active, gate, V0 and the implants), M1, V7, M8, V8, M9
+     - no difference
+
+The Liberty models change for the AXI4-Lite inputs that feed the new
+status bit and its read path. Their setup arcs grow by up to 356 ps at SS
+(``s_axi_wdata[2]``; ``s_axi_wstrb[0]`` 201 ps, ``s_axi_awaddr[7:2]``,
+``s_axi_awvalid`` and ``s_axi_wvalid`` about 155 ps, ``s_axi_araddr[7:2]``
+about 45 ps) and by up to 182 ps at FF, because the clear of bit 2 runs
+through spare gates of x1 strength. They stay inside the 40 % port budget
+(the new status register has +380.7 ps of setup at SS). The arcs of
+``s_axi_rdata[2]`` change shape, and no other port moves by more than
+2 ps. The top takes ``eco/views/dde_ss.lib`` and ``eco/views/dde_ff.lib``
+for release 1.4, and ``views/dde.lef`` for both releases.
+
 Pins
 ----
 

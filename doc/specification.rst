@@ -992,6 +992,14 @@ low tie of its own cluster, at most 17 a tie, the high tie unloaded), the
 open gate outputs, the flops' outputs on the chain alone, and each flop's
 clock, ungated, its scan enable and its chain.
 
+Release 1.4 took 36 spares: 4 flops (three on ``clk`` in slices 0 to 3,
+the ``s_axi_aclk`` flop of one west cluster), 13 NOR2, 7 NAND2, 6
+inverters, 3 OAI22, 2 AOI22 and one delay cell, all in the west and
+slices 0 to 3 regions. The west region has 3 of its 12 NOR2 and 7 of its
+12 NAND2 left, and every other kind at least 5 of 6 or 10 of 12; the
+other regions are nearly whole. The spare report of the ECO
+(``e0_spares.rpt``) lists what is left by region and kind.
+
 RTL freeze
 ----------
 

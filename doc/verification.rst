@@ -41,8 +41,10 @@ What runs
        ``+test=scan_en``
      - ``scan_en`` raised on the RTL over the slots of four pixels: the
        SRAM chip enables are held off, descriptors near those columns must
-       differ from the model and all others match. It counts for coverage
-       and mutants while working, not at a release
+       differ from the model and all others match, and an assertion bound
+       into every SRAM macro (``tests/scan_en/``) holds its chip enable
+       low while ``scan_en`` is high. It counts for coverage and mutants
+       while working, not at a release
    * - sign-off
      - ``make bench-signoff``
      - the testbench in the sign-off's simulator, coverage of lines and
@@ -283,6 +285,54 @@ width 64 is run with data checks, at one seed, with fixed cut positions.
 Reads pause from about 100 pixels before to 32 cycles after each marker
 error. The variants show what the checks catch in a version of the change
 written for the test, not how the real patch could fail.
+
+Output-stall runs (release 1.4)
+-------------------------------
+
+Release 1.4 is signed off on a patched copy (``build/eco/src``), as
+:doc:`eco` describes. The testbench patch ``eco/tb.patch`` was written from
+:doc:`interface` alone, without the RTL patch. It adds one test,
+``output_stall``, chained after ``registers``, so the bench keeps its
+twelve runs:
+
+- a steady stream in a 64 x 20 frame, in which one last beat is held for
+  one cycle. The interface's numbers then fix the withheld slot, and the
+  test checks the setting edge exactly: a read at that edge returns the
+  old value, a clear at that edge loses to the set, a read one edge later
+  sees the bit, and a clear one edge later holds. The gap that the late
+  slot leaves confirms the slot from the ports. A core reset moves the slot
+  grid to the other ``s_axi_aclk`` phase, and the test runs there again,
+- a long stall in mid-strip with pixels offered (no pixel taken, 16 beats
+  in a row on release, a clear during the stall overridden), a stall in a
+  frame's flush, and a stall with the engine idle (bit clear),
+- clears of each bit leaving the others, an AXI reset at and before the
+  setting edge, during a stall and when idle, and a core reset during a
+  stall (the bit kept, and read in the first cycle after the reset ends).
+
+The eleven other runs hold bit 2 at 0 wherever no beat has waited since
+the last clear, so ``workload``, ``idle`` and ``registers`` check it
+exactly. After a waiting beat the bit is free until a clear at least 200
+cycles later. The test takes 0.55 s, and the twelve runs took 34.8 s on
+the patched RTL in the sign-off's simulator. Eleven faults planted in the
+status bit in scratch copies (never set, cleared by a write to bit 0 or
+bit 1, clear winning over set, set one edge early or late, a hold of three
+cycles, an AXI reset that keeps the bit or lets a set through, a core
+reset that clears it, the bit always set) each made a run end in BENCH
+FAIL.
+
+Not run: a stall in the drain after a marker error, two bits set at the
+same edge, a write of 1 to all three bits at a setting edge, the core
+reset placed against ``E1`` to ``E3``, and the 8-lane build. Review rows
+M-2 to M-11 in :doc:`design_review` name them.
+
+On the ECO's layout the ECO check compares every endpoint of the edited
+netlist with the patched synthesis over 4,096 random patterns, and each
+taken flop's clock with its register's. Its two bad netlists fail it: an
+inverter of the patch made a buffer, and the status flop moved to a
+``clk`` leaf. The four-state reset check, scan shift through all 16
+chains (the four taken flops stay in them), the floorplan check with the
+list of taken spares, the bus report, the view check and the mask
+comparison run on the ECO's netlist and layout in ``make eco-signoff``.
 
 What the sign-off left estimated
 --------------------------------
