@@ -373,3 +373,40 @@ def stream_frame_ends(words, geometries):
         strip_pixels = [word & 0xFF]
 
     return found, errors, completed, ends
+
+
+# OUTPUT STALL
+
+OUT_DEPTH = 16
+
+
+def slot_withheld(slot_open, slot_due, committed_beats):
+    """Whether a decision cycle withholds a slot and so sets STATUS.OUTPUT_STALL (from release 1.4).
+
+    slot_open: the spacing and phase allow a start. slot_due: a pixel waits in
+    the head of the report queue, or a flush or drain slot is due.
+    committed_beats: beats committed to the FIFO and not yet seen taken.
+    """
+    return slot_open and slot_due and committed_beats > OUT_DEPTH - 8
+
+
+def output_stall_setting_edge(end_edge, aclk_parity):
+    """The clk edge that sets the bit for a withheld slot whose cycle ends at end_edge (E1).
+
+    s_axi_aclk edges are the clk edges of parity aclk_parity. The bit is set
+    at the first of them from E3.
+    """
+    edge = end_edge + 2
+    return edge if edge % 2 == aclk_parity else edge + 1
+
+
+def output_stall_after_core_reset(end_edge, reset_edge, aclk_parity):
+    """Whether a withheld slot still sets the bit when the core reset takes effect at reset_edge.
+
+    Returns True or False, or None where the interface leaves it free.
+    """
+    if reset_edge <= end_edge + 1:
+        return False
+    if reset_edge == end_edge + 2:
+        return None
+    return True

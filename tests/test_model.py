@@ -443,3 +443,25 @@ def test_broken_last_strip_sends_no_frame_end():
     found, errors, completed, ends = m.stream_frame_ends(words, [(F, H, W, CLIP)] * 2)
     assert (errors, completed, ends) == (1, 0, [])
     assert all(d[:2] != (F - 10, H - 10) for d in found)
+
+
+# OUTPUT STALL
+
+def test_slot_withheld_only_by_credit():
+    assert m.slot_withheld(True, True, 9)
+    assert not m.slot_withheld(True, True, 8)
+    assert not m.slot_withheld(False, True, 16)
+    assert not m.slot_withheld(True, False, 16)
+
+
+def test_output_stall_setting_edge():
+    assert m.output_stall_setting_edge(101, 1) == 103
+    assert m.output_stall_setting_edge(101, 0) == 104
+
+
+def test_output_stall_core_reset():
+    # With E1 = 101: a reset at E1 or E2 drops the event, at E3 it is free, later it sets the bit.
+    assert m.output_stall_after_core_reset(101, 101, 1) is False
+    assert m.output_stall_after_core_reset(101, 102, 1) is False
+    assert m.output_stall_after_core_reset(101, 103, 1) is None
+    assert m.output_stall_after_core_reset(101, 104, 0) is True
