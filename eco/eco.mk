@@ -236,7 +236,7 @@ eco-check-cases: $(ECO_EDIT_DB)
 
 eco-signoff: $(ECO_CONFIG) eco
 	@status=0; \
-	signoff run $(ECO_CONFIG) -j $(THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
 	$(MAKE) --no-print-directory eco-check-cases || status=1; \
 	$(MAKE) --no-print-directory xcheck NETLIST=$(ECO_CHECK_NETLIST) CHECKS_DIR=$(ECO_CHECKS_DIR) \

@@ -23,7 +23,7 @@ define unit_run
 	@echo "$(1): $$(tail -1 $(UNIT_DIR)/$(1).log)"
 endef
 
-.PHONY: model-test unit-test bench-signoff eco-bench ci signoff
+.PHONY: model-test unit-test bench-signoff eco-bench ci signoff base-signoff
 
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
@@ -56,19 +56,24 @@ ci: model-test unit-test bench-signoff eco-bench ci-flow checks checks-cases bus
 # The layout from the RTL to the GDS, then the sign-off command and the
 # project's own checks on the final netlist and layout, then the same for
 # the ECO on that layout. Every step runs, and the target fails if any of
-# them failed.
+# them failed. SIGNOFF_LEVELS = 2 signs off both levels side by side, each
+# with SIGNOFF_JOBS processes; the layout keeps THREADS, so it repeats.
 # SIGNOFF_ARGS passes --record or --release to the command.
 SIGNOFF_OUT = build/signoff/dde
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_LEVELS ?= 1
 
 signoff: gds views
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_LEVELS) base-signoff eco-signoff
+
+base-signoff: gds views
 	@status=0; \
-	signoff run signoff/dde.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/dde.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory xcheck NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory slvt-share NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory bus-report DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
