@@ -208,7 +208,11 @@ at most 60 um from the decision registers and 130 um from the credit
 register, which already feeds the decision logic there. It has no
 station: the slot controller's ``output_stall`` register and the register
 unit's hold registers are spare flops near that logic. The ECO's sign-off
-times these stages with the other paths.
+times these stages with the other paths. On the layout of release 1.4
+(r32) their setup slack at SS is +256.5 ps into ``output_stall`` (the
+worst path starts at the report queue's head), +388.2 ps and +349.6 ps
+into the two hold registers, +380.7 ps into the status bit (from the
+AXI4-Lite write inputs) and +458.4 ps into ``s_axi_rdata[2]``.
 
 The geometry station's valid bit drives nothing, so the layout holds its 46
 data registers and clock gate only.
