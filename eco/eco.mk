@@ -122,7 +122,7 @@ eco-edit: $(ECO_EDIT_DB)
 
 $(ECO_EDIT_DB): export ECO_START_DB := $(ECO_START_DB)
 $(ECO_EDIT_DB): export ECO_SPARE_EDITS := $(ECO_SPARES)
-$(ECO_EDIT_DB): $(ECO_SPARES) $(ECO_SYNTH) $(ECO_START_DB) eco/eco_edit.tcl
+$(ECO_EDIT_DB): $(ECO_SPARES) $(ECO_START_DB) eco/eco_edit.tcl | $(ECO_SYNTH)
 	$(call run_layout_at,eco/eco_edit.tcl,e1_edit,$(ECO_FLOW))
 	grep '^eco:\|^scan:' $(ECO_FLOW)/logs/e1_edit.log
 	$(call eco_check,$(ECO_RESULTS)/e1_edit.v,$(ECO_RESULTS)/e1_edit.def) > $(ECO_REPORTS)/e1_check.rpt; \
