@@ -310,3 +310,27 @@ hold is not judged there. Overflow and DRC counts need a routed design.
      - 0 (stock markers only)
      - 864 spare cells; 50,119 cells
      - :doc:`r31_release`
+
+   * - r32
+     - release 1.4, metal-only ECO from spare cells on the routed database
+       of 1.3: one touched pin under the hold margin (-1.8 ps) took a spare
+       delay cell; taken flops keep their spare names; the proof compares
+       with the patched synthesis at the release's settings
+     - +30.0
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 36 spares taken, no cell added; 95 nets rerouted
+     - :doc:`r32_spare_eco`
+
+   * - r33
+     - releases 1.3 and 1.4, recorded sign-off of both levels: SIGNOFF PASS
+       and every own check on each; ``runs/signoff.csv`` renewed
+     - +30.0
+     - 0
+     - +9.4
+     - 0
+     - 0 (stock markers only)
+     - 50,119 cells on both; masks M2 to M7, V1 to V6
+     - :doc:`r33_recorded_signoff`
