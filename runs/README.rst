@@ -334,3 +334,16 @@ hold is not judged there. Overflow and DRC counts need a routed design.
      - 0 (stock markers only)
      - 50,119 cells on both; masks M2 to M7, V1 to V6
      - :doc:`r33_recorded_signoff`
+
+   * - r34
+     - releases 1.3 and 1.4, release runs of both levels on a clean rebuild
+       of ``670c66c`` (the ECO level on ``bd1b57b``, records only after
+       it): SIGNOFF PASS at the release bars on each, nothing open; the
+       DEFs of r33
+     - +30.0
+     - 0
+     - +9.4
+     - 0
+     - 0 (stock markers only)
+     - 50,119 cells on both; no cell added, removed, moved or resized
+     - :doc:`r34_release`
