@@ -1,5 +1,5 @@
 r32: release 1.4, the output-stall change from spare cells
-=========================================================
+==========================================================
 
 These runs built the metal-only ECO of release 1.4 on the routed database
 of release 1.3, which the main flow rebuilt from its cached stages with the
