@@ -67,7 +67,7 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=markers",
-      "+test=registers",
+      "+test=registers +then=output_stall",
       "+test=ready_toggle",
       "+test=frame_sent +then=frame_sent_edges",
       "+test=frame_sent_cuts +then=frame_sent_resets"

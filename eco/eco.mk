@@ -19,7 +19,7 @@ ifeq ($(BUILD_DIR),build/flow)
 # PATCHED COPY
 eco-src: $(ECO_SRC)/patched
 
-$(ECO_PATCHES) $(ECO_DESIGN_JSON) $(ECO_CONFIG):
+$(ECO_PATCHES) $(ECO_DESIGN_JSON) $(ECO_CONFIG) eco/spare_hold.txt:
 	@echo "eco: no change to make, $@ is missing"; exit 1
 
 $(ECO_SRC)/patched: $(ECO_PATCHES) $(ECO_DESIGN_JSON) $(wildcard rtl/*.sv) tb/dde_tb.sv

@@ -183,6 +183,7 @@ module dde #(
   logic        frame_done;
   logic        descriptor_done;
   logic        frame_sent;
+  logic        output_stall;
   logic [10:0] cfg_frame_width;
   logic [9:0]  cfg_frame_height;
   logic [8:0]  cfg_strip_width;
@@ -215,6 +216,7 @@ module dde #(
     .frame_done       (frame_done),
     .descriptor_done  (descriptor_done),
     .frame_sent       (frame_sent),
+    .output_stall     (output_stall),
     .cfg_frame_width  (cfg_frame_width),
     .cfg_frame_height (cfg_frame_height),
     .cfg_strip_width  (cfg_strip_width),
@@ -338,7 +340,8 @@ module dde #(
     .issue_valid   (issue_valid),
     .issue_tag     (issue_tag),
     .final_go      (final_go),
-    .clip          (clip)
+    .clip          (clip),
+    .output_stall  (output_stall)
   );
 
   // STEP BUS

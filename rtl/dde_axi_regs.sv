@@ -26,6 +26,7 @@ module dde_axi_regs (
   input  logic        frame_done,
   input  logic        descriptor_done,
   input  logic        frame_sent,
+  input  logic        output_stall,
   output logic [10:0] cfg_frame_width,
   output logic [9:0]  cfg_frame_height,
   output logic [8:0]  cfg_strip_width,
@@ -246,6 +247,33 @@ module dde_axi_regs (
       frame_status <= frame_stretched | (frame_status & ~frame_clear);
   end
 
+  // OUTPUT STALL STATUS
+  logic stall_delayed;
+  logic stall_stretched;
+  logic stall_status;
+  logic stall_clear;
+
+  // Held for two clk cycles like the marker error.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stall_delayed <= 1'b0;
+      stall_stretched <= 1'b0;
+    end
+    else begin
+      stall_delayed <= output_stall;
+      stall_stretched <= output_stall | stall_delayed;
+    end
+  end
+
+  assign stall_clear = write_now & write_target[TARGET_STATUS] & write_strobe[0] & write_data[2];
+
+  always_ff @(posedge s_axi_aclk) begin
+    if (axi_reset)
+      stall_status <= 1'b0;
+    else
+      stall_status <= stall_stretched | (stall_status & ~stall_clear);
+  end
+
   // CORE COUNTERS
   logic [15:0] marker_errors;
   logic [31:0] descriptors;
@@ -314,7 +342,7 @@ module dde_axi_regs (
       ADDR_FRAME_SIZE:    read_value = {6'd0, cfg_frame_height, 5'd0, cfg_frame_width};
       ADDR_STRIP_WIDTH:   read_value = {23'd0, cfg_strip_width};
       ADDR_CLIP_LEVEL:    read_value = {16'd0, cfg_clip};
-      ADDR_STATUS:        read_value = {30'd0, frame_status, marker_status};
+      ADDR_STATUS:        read_value = {29'd0, stall_status, frame_status, marker_status};
       ADDR_MARKER_ERRORS: read_value = {16'd0, marker_errors};
       ADDR_DESCRIPTORS:   read_value = descriptors;
       ADDR_FRAMES:        read_value = {16'd0, frames};

@@ -23,7 +23,8 @@ module dde_slot_control #(
   output logic        issue_valid,
   output logic [21:0] issue_tag,       // frame end, column, row
   output logic        final_go,
-  output logic [15:0] clip
+  output logic [15:0] clip,
+  output logic        output_stall
 );
 
   localparam int SLOT_CYCLES = 128 / LANES;
@@ -169,6 +170,15 @@ module dde_slot_control #(
       else if (abort_now)
         abort_taken <= 1'b1;
     end
+  end
+
+  // OUTPUT STALL
+  // A slot that only the output FIFO's room holds back
+  always_ff @(posedge clk) begin
+    if (rst)
+      output_stall <= 1'b0;
+    else
+      output_stall <= slot_open & ~credit_ok & (pixel_slot | state == FLUSH | state == DRAIN);
   end
 
   // FRAME GEOMETRY COPY
