@@ -112,6 +112,7 @@ equivalence: $(CHECK_NETLIST)
 
 early: $(CHECK_DEF)
 	signoff run signoff/dde.toml -j $(THREADS) --out $(BUILD_DIR)/early --early $(CHECK_DEF)
+	signoff run signoff/dde_fast.toml -j $(THREADS) --out $(BUILD_DIR)/early_fast --early $(CHECK_DEF)
 
 check-floorplan: $(CHECK_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(CHECK_DEF) --config flow/config.mk \
@@ -158,14 +159,20 @@ hold-classes:
 	sed -n '/^Hold buffers/,$$p' $(LOGS_DIR)/hold_classes.log | tee $(REPORTS_DIR)/hold_classes.rpt
 
 # WORST PATHS
-# The worst setup endpoints of the final layout at the slow corner, by class.
-worst-paths: export PATHS_DB := $(FINAL_DB)
-worst-paths: export PATHS_SPEF := $(RESULTS_DIR)/6_final.spef
+# The worst setup endpoints at the slow corner, by class, after placement
+# (ideal clocks, estimated wires), after the clock tree (estimated wires) or
+# on the final layout (extracted wires): PATHS_STAGE = place, cts or final.
+PATHS_STAGE ?= final
+PATHS_RESULT = $(if $(filter place,$(PATHS_STAGE)),3_place,$(if $(filter cts,$(PATHS_STAGE)),4_cts,6_final))
+worst-paths: export PATHS_DB := $(RESULTS_DIR)/$(PATHS_RESULT).odb
+worst-paths: export PATHS_SPEF := $(if $(filter final,$(PATHS_STAGE)),$(RESULTS_DIR)/6_final.spef)
+worst-paths: export PATHS_TREE := $(if $(filter place,$(PATHS_STAGE)),0,1)
 worst-paths: export PATHS_COUNT := 20
 worst-paths:
-	test -f $(PATHS_SPEF) || (echo "worst-paths: no parasitics $(PATHS_SPEF)"; exit 1)
-	$(call run_layout,scripts/worst_paths.tcl,worst_paths)
-	sed -n '/^Worst setup endpoints/,$$p' $(LOGS_DIR)/worst_paths.log | tee $(REPORTS_DIR)/worst_paths.rpt
+	test -f $(PATHS_DB) || (echo "worst-paths: no database $(PATHS_DB)"; exit 1)
+	test -z "$(PATHS_SPEF)" || test -f $(PATHS_SPEF) || (echo "worst-paths: no parasitics $(PATHS_SPEF)"; exit 1)
+	$(call run_layout,scripts/worst_paths.tcl,worst_paths_$(PATHS_STAGE))
+	sed -n '/^Worst setup endpoints/,$$p' $(LOGS_DIR)/worst_paths_$(PATHS_STAGE).log | tee $(REPORTS_DIR)/worst_paths_$(PATHS_STAGE).rpt
 
 # CLOCK POWER
 # The clock network's power of the final layout by class, at TT with the

@@ -1,5 +1,11 @@
 # CLOCKS
+# One layout serves both speed grades. The period below is the 1.188 GHz
+# grade's, and CLK_PERIOD (ps) gives another grade's: 758 for 1.32 GHz, at
+# which the layout is closed.
 set clk_period 842
+if {[info exists ::env(CLK_PERIOD)] && $::env(CLK_PERIOD) ne ""} {
+  set clk_period $::env(CLK_PERIOD)
+}
 set axi_period [expr {2 * $clk_period}]
 
 create_clock -name clk -period $clk_period [get_ports clk]

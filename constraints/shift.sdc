@@ -75,6 +75,11 @@ for {set chain 0} {$chain < 16} {incr chain} {
 # CORE RESET
 # rst_n is asynchronous at the pin. In test mode it bypasses the synchronizer
 # and reaches the reset distribution registers directly, so its path is
-# bounded to one core period. No clock launches it, so it has no hold check.
-set_max_delay 842 -ignore_clock_latency -from [get_ports rst_n]
+# bounded to one functional core period of the grade. No clock launches it,
+# so it has no hold check.
+set reset_bound 842
+if {[info exists ::env(CLK_PERIOD)] && $::env(CLK_PERIOD) ne ""} {
+  set reset_bound $::env(CLK_PERIOD)
+}
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -3,6 +3,9 @@ export DESIGN_NAME = dde
 export PLATFORM = asap7
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 export SDC_FILE = constraints/func.sdc
+# The layout is closed at the fast grade's period (ps), and signed off at
+# both grades' periods.
+export CLK_PERIOD = 758
 
 # LIBRARIES
 export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef

@@ -1,6 +1,8 @@
 # HAND-OFF VIEWS
 export VIEWS_DIR = $(BUILD_DIR)/views
-export VIEWS_CHECK_DIR = $(VIEWS_DIR)/check
+# The flat timing of each grade has a folder of its own: CLK_PERIOD empty
+# is the 1.188 GHz grade.
+export VIEWS_CHECK_DIR = $(VIEWS_DIR)/check_$(or $(CLK_PERIOD),842)
 
 # The routed database and DEF are named by their absolute paths, so that make
 # takes them as plain files and never runs the layout stages for the views.
@@ -15,7 +17,8 @@ VIEW_LEF = $(VIEWS_DIR)/$(DESIGN_NAME).lef
 VIEW_LIBS = $(VIEWS_DIR)/$(DESIGN_NAME)_ss.lib $(VIEWS_DIR)/$(DESIGN_NAME)_ff.lib
 VIEW_NETLISTS = $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME)_logic.v
 VIEW_SPEFS = $(VIEWS_DIR)/$(DESIGN_NAME)_ss.spef $(VIEWS_DIR)/$(DESIGN_NAME)_ff.spef
-VIEW_SDCS = $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc $(VIEWS_DIR)/$(DESIGN_NAME)_shift.sdc
+VIEW_SDCS = $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc $(VIEWS_DIR)/$(DESIGN_NAME)_shift.sdc \
+	$(VIEWS_DIR)/$(DESIGN_NAME)_fast_func.sdc $(VIEWS_DIR)/$(DESIGN_NAME)_fast_shift.sdc
 
 # The models are timed from the func constraints without their driving
 # cells, which the timer would otherwise count into every arc.
@@ -29,9 +32,9 @@ VIEWS_FREE_LAYERS = M8 M9
 
 views: $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_NETLISTS) $(VIEW_SPEFS) $(VIEW_SDCS)
 
-views-commit: $(VIEW_LEF) $(VIEW_LIBS)
+views-commit: $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_SDCS)
 	mkdir -p views
-	cp $(VIEW_LEF) $(VIEW_LIBS) views/
+	cp $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_SDCS) views/
 
 # ABSTRACT AND NETLISTS
 $(VIEW_LEF) $(VIEW_NETLISTS) &: $(VIEWS_DB) flow/views_abstract.tcl flow/config.mk
@@ -55,17 +58,21 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_DB) $(MODEL_SDC) flow/views_timing.tc
 $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib ;
 
 # CONSTRAINTS
-# Each mode as read on the routed design, written out as plain SDC. The
+# Each mode of each grade as read on the routed design, written out as plain
+# SDC: dde_MODE.sdc at 1.188 GHz and dde_fast_MODE.sdc at 1.32 GHz. The
 # sessions of the models write the SPEF files that these read, ahead of the
 # models themselves, so the rules depend on the models.
-$(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc: export VIEWS_MODE = func
-$(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc: export SDC_FILE = constraints/func.sdc
-$(VIEWS_DIR)/$(DESIGN_NAME)_shift.sdc: export VIEWS_MODE = shift
-$(VIEWS_DIR)/$(DESIGN_NAME)_shift.sdc: export SDC_FILE = constraints/shift.sdc
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(VIEWS_DB) $(VIEW_LIBS) constraints/%.sdc flow/views_sdc.tcl flow/views_constraints.tcl \
-		flow/corners.tcl
+$(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc $(VIEWS_DIR)/$(DESIGN_NAME)_fast_func.sdc: export VIEWS_MODE = func
+$(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc $(VIEWS_DIR)/$(DESIGN_NAME)_fast_func.sdc: export SDC_FILE = constraints/func.sdc
+$(VIEWS_DIR)/$(DESIGN_NAME)_shift.sdc $(VIEWS_DIR)/$(DESIGN_NAME)_fast_shift.sdc: export VIEWS_MODE = shift
+$(VIEWS_DIR)/$(DESIGN_NAME)_shift.sdc $(VIEWS_DIR)/$(DESIGN_NAME)_fast_shift.sdc: export SDC_FILE = constraints/shift.sdc
+$(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc $(VIEWS_DIR)/$(DESIGN_NAME)_shift.sdc: export CLK_PERIOD =
+$(VIEWS_DIR)/$(DESIGN_NAME)_fast_func.sdc $(VIEWS_DIR)/$(DESIGN_NAME)_fast_shift.sdc: export CLK_PERIOD = 758
+$(VIEW_SDCS): export VIEWS_SDC = $@
+$(VIEW_SDCS): $(VIEWS_DB) $(VIEW_LIBS) constraints/func.sdc constraints/shift.sdc flow/views_sdc.tcl \
+		flow/views_constraints.tcl flow/corners.tcl
 	mkdir -p $(VIEWS_DIR)
-	$(call run_layout,flow/views_sdc.tcl,views_$*_sdc)
+	$(call run_layout,flow/views_sdc.tcl,views_$(basename $(notdir $@)))
 
 # CHECK
 # Flat timing of the routed block at each corner, in sessions of its own

@@ -1,10 +1,20 @@
-# The worst setup endpoints of the final layout at the slow corner, one path
-# each, with the class of path: SRAM read data, bus hop, lane arithmetic,
-# clk and s_axi_aclk crossing, port, or other.
+# The worst setup endpoints of a layout at the slow corner, one path each,
+# with the class of path: clk and s_axi_aclk crossing, scan, port, clock-gate
+# enable, SRAM read data, SRAM input, bus hop, lane arithmetic, or other.
+# Before the tree the clocks are ideal, and without parasitics the wires are
+# estimated from placement.
 read_db $::env(PATHS_DB)
 source flow/corners.tcl
-source flow/tree_constraints.tcl
-read_spef $::env(PATHS_SPEF)
+if {$::env(PATHS_TREE)} {
+  source flow/tree_constraints.tcl
+} else {
+  source flow/constraints.tcl
+}
+if {$::env(PATHS_SPEF) ne ""} {
+  read_spef $::env(PATHS_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 set count $::env(PATHS_COUNT)
 source $::env(BUS_PLAN)
 source scripts/clock_query.tcl
@@ -12,15 +22,27 @@ set block [ord::get_db_block]
 set station_pattern "(^|\\.)([join [lmap {bus fields} $bus_plan {dict get $fields match}] |])\\."
 
 proc path_class {start end start_clock end_clock} {
-  global station_pattern
+  global station_pattern block
   if {$start_clock ne $end_clock && $start_clock ne "" && $end_clock ne ""} {
     return "clk and s_axi_aclk crossing"
+  }
+  if {[regexp {^(scan_|test_mode)} $start] || [regexp {/(SI|SE)$} $end]} {
+    return "scan"
   }
   if {[string first / $start] < 0 || [string first / $end] < 0} {
     return "port"
   }
+  if {[regexp {^(.*)/ENA$} $end -> name]} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst ne "NULL" && [string match ICG* [[$inst getMaster] getName]]} {
+      return "clock-gate enable"
+    }
+  }
   if {[regexp {u_macro/|\.macro/} $start]} {
     return "SRAM read data"
+  }
+  if {[regexp {u_macro/|\.macro/} $end]} {
+    return "SRAM input"
   }
   if {[regexp $station_pattern $start] || [regexp $station_pattern $end]} {
     return "bus hop"
@@ -73,4 +95,26 @@ foreach row $rows {
   if {$class in $seen} continue
   lappend seen $class
   puts [format $row_format {*}$row]
+}
+
+# FAILING ENDPOINTS BY CLASS
+puts ""
+puts "Failing endpoints by class"
+puts [format "%-28s %8s %10s %10s" class failing worst_ps tns_ps]
+foreach class $seen {
+  set failing 0
+  set tns 0.0
+  set worst ""
+  foreach row $rows {
+    if {[lindex $row 1] ne $class} continue
+    set slack [lindex $row 0]
+    if {$worst eq ""} {
+      set worst $slack
+    }
+    if {$slack < 0} {
+      incr failing
+      set tns [expr {$tns + $slack}]
+    }
+  }
+  puts [format "%-28s %8d %+10.1f %+10.1f" $class $failing $worst $tns]
 }

@@ -3,13 +3,16 @@ design = "design.json"
 
 related_clocks = [["clk", "s_axi_aclk"]]
 
+# The specification's grade, 1.188 GHz, on the layout closed at 1.32 GHz
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD = "" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CLK_PERIOD = "" }
 
 [[macro]]
 name = "fakeram_256x128"
@@ -101,3 +104,11 @@ built = "build/flow/views/dde_ss.lib"
 [[rebuilt]]
 committed = "views/dde_ff.lib"
 built = "build/flow/views/dde_ff.lib"
+
+[[rebuilt]]
+committed = "views/dde_func.sdc"
+built = "build/flow/views/dde_func.sdc"
+
+[[rebuilt]]
+committed = "views/dde_shift.sdc"
+built = "build/flow/views/dde_shift.sdc"

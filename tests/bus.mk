@@ -30,7 +30,8 @@ bus-report:
 
 # CASES
 # Each case must fail with a FAIL line: the layout or the constraints changed
-# by a sed script, or another plan. A run that stops without one fails the
+# by a sed script, or another plan. A case's constraints keep the period that
+# it writes, so no grade's period is passed to them. A run that stops without one fails the
 # target.
 BUS_CASE_DIR = $(BUS_DIR)/cases
 BUS_CASE_LOG = $(BUS_CASE_DIR)/$$(basename $$case).log
@@ -52,7 +53,7 @@ bus-report-cases:
 	done
 	@for case in tests/cases/bus_*.sdc.sed; do \
 	  sed -f $$case $(SDC_FILE) > $(BUS_CASE_DIR)/case.sdc; \
-	  if SDC_FILE=$(BUS_CASE_DIR)/case.sdc $(call run_bus_report,$(DEF),$(BUS_PLAN),$(BUS_CASE_LOG)); then \
+	  if SDC_FILE=$(BUS_CASE_DIR)/case.sdc CLK_PERIOD= $(call run_bus_report,$(DEF),$(BUS_PLAN),$(BUS_CASE_LOG)); then \
 	    echo "$$case: passed, but must fail"; exit 1; \
 	  fi; \
 	  $(bus_case_result); \

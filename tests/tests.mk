@@ -23,7 +23,7 @@ define unit_run
 	@echo "$(1): $$(tail -1 $(UNIT_DIR)/$(1).log)"
 endef
 
-.PHONY: model-test unit-test bench-signoff eco-bench ci signoff base-signoff
+.PHONY: model-test unit-test bench-signoff fast-design ci signoff base-signoff fast-signoff
 
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
@@ -46,27 +46,30 @@ unit-test:
 bench-signoff:
 	signoff run signoff/dde.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench
 
-# The ECO's design file and testbench on the patched copy of the RTL
-eco-bench: eco-src
-	signoff run signoff/dde_eco.toml --only design,bench -j $(THREADS) --out build/signoff/eco_bench
+# The 1.32 GHz grade's lock and design file. Its bench is the same as the
+# 1.188 GHz grade's at a shorter period, and runs in its whole sign-off.
+fast-design:
+	signoff run signoff/dde_fast.toml --only lock,design -j $(THREADS) --out build/signoff/fast_design
 
-ci: model-test unit-test bench-signoff eco-bench ci-flow checks checks-cases bus-report
+ci: model-test unit-test bench-signoff fast-design ci-flow checks checks-cases bus-report
 
 # WHOLE SIGN-OFF
 # The layout from the RTL to the GDS, then the sign-off command and the
-# project's own checks on the final netlist and layout, then the same for
-# the ECO on that layout. Every step runs, and the target fails if any of
-# them failed. SIGNOFF_LEVELS = 2 signs off both levels side by side, each
-# with SIGNOFF_JOBS processes; the layout keeps THREADS, so it repeats.
-# SIGNOFF_ARGS passes --record or --release to the command.
+# project's own checks on the final netlist and layout, at the 1.188 GHz grade
+# (dde) and at the 1.32 GHz grade (dde_fast). Every step runs, and the target
+# fails if any of them failed. SIGNOFF_LEVELS = 2 signs off both grades side
+# by side, each with SIGNOFF_JOBS processes; the layout keeps THREADS, so it
+# repeats. SIGNOFF_ARGS passes --record or --release to the command.
 SIGNOFF_OUT = build/signoff/dde
+FAST_SIGNOFF_OUT = build/signoff/dde_fast
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_LEVELS ?= 1
 
 signoff: gds views
-	$(MAKE) --no-print-directory -k -j $(SIGNOFF_LEVELS) base-signoff eco-signoff
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_LEVELS) base-signoff fast-signoff
 
+# The checks of the layout alone run once, with the 1.188 GHz grade.
 base-signoff: gds views
 	@status=0; \
 	signoff run signoff/dde.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
@@ -74,6 +77,13 @@ base-signoff: gds views
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory slvt-share NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=final || status=1; \
-	$(MAKE) --no-print-directory bus-report DEF=$(FINAL_DEF) || status=1; \
+	$(MAKE) --no-print-directory bus-report DEF=$(FINAL_DEF) CLK_PERIOD= || status=1; \
+	$(MAKE) --no-print-directory check-views CLK_PERIOD= || status=1; \
+	exit $$status
+
+fast-signoff: gds views
+	@status=0; \
+	signoff run signoff/dde_fast.toml -j $(SIGNOFF_JOBS) --out $(FAST_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory bus-report DEF=$(FINAL_DEF) BUS_DIR=build/bus_fast || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	exit $$status
