@@ -13,7 +13,10 @@ E-16). The spare-cell plan of release 1.3 was reviewed before its flow
 stage was written, against the requirements, the specification and the
 plan alone (S-1 to S-15). Rows M-1 onward review the output-stall change
 of release 1.4 from the requirements, the plan and the change's
-specification alone, and give the fix that each took. Every finding
+specification alone, and give the fix that each took. Rows F-1 onward
+review the 1.32 GHz speed grade of release 1.5 from the requirements, the
+plan, the grade's limits and its specification (the section "Speed grades"
+of :doc:`specification`) alone, before any RTL change was decided. Every finding
 below changed the
 plan or the specification, or states why it did not, and names the test or
 run that covers it. Test names are bench runs (``+test=...`` of
@@ -818,3 +821,120 @@ r25 the release run.
      - The specification gives the ``credit_ok`` stage as 100 to 130 um,
        and the bus plan leaves the timing to the sign-off.
      - the ECO's sign-off setup (r33)
+   * - F-1
+     - The bench's period. The specification ties only the constraints to the
+       grade. If the sustained bench ran at 0.842 ns for ``dde_fast``, it
+       could measure at most 148.3 Mpixel/s against 147.8, and the power
+       taken from its activity would be 10 % low.
+     - moderate
+     - The specification states that each grade's bench runs at its own
+       period (the design file of ``dde_fast`` gives 0.758 and 1.516 ns)
+       and that each grade's power and IR drop take its own run's activity.
+     - ``+test=workload`` in the ``dde_fast`` sign-off (r36)
+   * - F-2
+     - Latency counts. "9 to 10 cycles" gave no count per slice, and an added
+       write-path cycle could move a slice's read-modify-write onto its
+       gather reads. Two added stages on the read path would give 7 cycles
+       against 6.
+     - moderate
+     - No stage was added. The specification gives the counts as the RTL's
+       parameters give them: 9 or 10 at the farthest slices, by the phase
+       of the rewrite that the bank schedule fixes, and 5 on the read path.
+     - the bound and bank-schedule assertions in every bench run, at both periods (r36)
+   * - F-3
+     - The 20 ps pin skew between the two clocks is in no locked limit. A
+       crossing path with 15 ps of hold at FF passes 8 ps of uncertainty
+       but fails 28 ps.
+     - moderate
+     - None needed. The functional constraints already set 45 ps of setup and
+       28 ps of hold uncertainty between the clocks, so repair and the
+       sign-off time every crossing path with them. The limits are minima.
+     - hold at FF and setup at SS on the crossing paths in both sign-offs (r36)
+   * - F-4
+     - Port budgets and insertion. Timed from the ``clk`` pin, ``desc_data``
+       would keep 24 ps for clock-to-output and wire at 0.758 ns after 278
+       ps of insertion.
+     - moderate
+     - The specification states that port budgets count from the registers'
+       mean clock arrival, as the constraints and the integration notes
+       already do.
+     - the sign-off's port budgets and port-register skew, and the view check at both periods (r36)
+   * - F-5
+     - SRAM power keys. ``fakeram_256x128`` and ``fakeram_256x64`` against
+       ``fakeram7_256x32``: a key that matches no macro would leave its power
+       out of the IR analysis.
+     - minor
+     - None needed. These are the kit's own macro names, and the sign-off
+       reads power for every macro instance.
+     - ``power`` and ``ir`` in both sign-offs (r36)
+   * - F-6
+     - Figure name. The plan names ``pixel_rate_mps`` and the limits
+       ``bench_pixel_rate_mps``.
+     - minor
+     - None needed. The bench prints ``FIGURE pixel_rate_mps`` and the
+       sign-off records it with its ``bench_`` prefix, where the goal reads it.
+     - ``goals`` in both sign-offs (r36)
+   * - F-7
+     - Binning. Both grades are signed off at SS, so no part falls to the
+       slower grade on speed.
+     - minor
+     - The specification says that both grades are signed off at every
+       corner, so the grade is the SoC's choice of bin.
+     - none; a statement of the specification
+   * - F-8
+     - Stage timing at 0.758 ns. A register stage keeps about 689 ps of data
+       delay at SS after uncertainty and derates. The SRAM read with row
+       select gains the SRAM clock lead, the SRAM address and data paths
+       lose it, and a 120 um hop and the 3-cycle vertical filter fit.
+     - sound
+     - None needed.
+     - worst paths by class after placement, tree and routing (r35); the bus report at both periods (r36)
+   * - F-9
+     - The crossing at 1.516 ns. Setup keeps 758 ps less 45 ps of uncertainty
+       and the derates on two unshared trees. Hold does not depend on the
+       period.
+     - sound
+     - None needed.
+     - hold at FF on the crossing paths (r35, r36)
+   * - F-10
+     - Ports at the grade's budgets. Inside the block there are 392 ps for
+       the DMA, 316 ps for the descriptor output, 430 ps for the warp grid
+       and 885 ps for AXI4-Lite at 0.758 ns.
+     - sound
+     - None needed.
+     - the sign-off's port budgets in ``func`` at SS (r36)
+   * - F-11
+     - Hold after the tree. The SRAM clock lead leaves about 2 ps at FF over
+       the 50 ps SRAM hold and 8 ps uncertainty, and SLVT swaps shorten
+       minimum paths.
+     - sound
+     - The specification states which tree the grade uses: the plan of
+       release 1.3, built again on the new placement.
+     - hold at FF with the hold margins, and hold buffers by class (r35, r36)
+   * - F-12
+     - IR drop at the grade's power. SRAM power rises from 41.0 to 45.6 mW
+       and logic power by 11 %, so the 1.188 GHz drop must stay under
+       about 2.7 % for the faster grade to meet 3 %.
+     - sound
+     - None needed if the run meets 3 %.
+     - ``ir`` in the ``dde_fast`` sign-off, with its own activity (r36)
+   * - F-13
+     - SLVT share. 32 % of about 52,600 cells is 16,800; SLVT leakage is
+       carried by both grades on the one layout.
+     - sound
+     - None needed. The flow and the SLVT script report the share.
+     - ``make slvt-share``, power and IR of both grades (r36)
+   * - F-14
+     - The 1.188 GHz grade on the same layout. Port budgets grow with the
+       period, minimum delays are 0, the reset bound is looser, and hold
+       does not depend on the period.
+     - sound
+     - None needed.
+     - the ``dde`` sign-off at 0.842 ns on the layout closed at 0.758 ns (r36)
+   * - F-15
+     - Throughput at 0.758 ns. The engine can reach 164.75 Mpixel/s, and the
+       credit round trip counts in cycles, so the 24-beat FIFO still allows
+       back-to-back slots.
+     - sound
+     - None needed.
+     - ``+test=workload`` at 0.758 ns (r36)

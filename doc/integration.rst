@@ -28,14 +28,18 @@ the routed layout by ``make views``:
    * - SPEF at SS and FF
      - ``build/flow/views/dde_ss.spef``, ``dde_ff.spef``
      - no
-   * - SDC of both modes as signed off
-     - ``build/flow/views/dde_func.sdc``, ``dde_shift.sdc``
-     - no
+   * - SDC of both modes as signed off, 1.188 GHz grade
+     - ``views/dde_func.sdc``, ``views/dde_shift.sdc``
+     - yes
+   * - SDC of both modes as signed off, 1.32 GHz grade
+     - ``views/dde_fast_func.sdc``, ``views/dde_fast_shift.sdc``
+     - yes
 
 ``make check-views`` holds the LEF to the routed DEF (pin names, layers,
 shapes, edges and order) and the two models to flat timing of the routed
-block at their corners, within 2 % or 2 ps. The sign-off compares the
-committed LEF and models with the ones just built.
+block at their corners, within 2 % or 2 ps. It runs at both grades' periods
+in ``make signoff``. The sign-off compares the committed LEF, models and
+SDC files with the ones just built.
 
 Release 1.3
 -----------
@@ -86,6 +90,25 @@ through spare gates of x1 strength. They stay inside the 40 % port budget
 ``s_axi_rdata[2]`` change shape, and no other port moves by more than
 2 ps. The top takes ``eco/views/dde_ss.lib`` and ``eco/views/dde_ff.lib``
 for release 1.4, and ``views/dde.lef`` for both releases.
+
+Release 1.5
+-----------
+
+Release 1.5 is a new base layout with the output-stall change of release
+1.4 in the RTL, closed at 1.32 GHz and signed off at both speed grades:
+1.188 GHz (``dde``) and 1.32 GHz (``dde_fast``), as parts binned from one
+mask set. The function, ports, pins, pin order and every cycle count of
+:doc:`interface` are those of release 1.4, and the LEF abstract is
+byte-identical to it. The top sees these changes:
+
+- One SDC per grade and mode. The grades differ only in the clock periods
+  (``clk`` 0.842 or 0.758 ns, ``s_axi_aclk`` twice that), the port delays
+  that follow them as percentages, and the reset's bound in ``shift``.
+- New Liberty models, because every cell moved. One pair of models serves
+  both grades: the arcs of a port do not depend on the period, and the view
+  check compares them with flat timing at both periods.
+- Every mask changes, since the layout is new. The spare clusters of
+  release 1.3 stand in the same plan, all free again.
 
 Pins
 ----

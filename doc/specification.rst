@@ -531,6 +531,90 @@ slots. A frame of 1280 x 720 needs six strips of 720 x 256 pixels, 132.7
 Mpixel/s at 120 frames/s, and the flush adds about 0.15 %. At 8 lanes a slot
 takes 16 cycles and the engine serves 720p at 60 frames/s.
 
+Speed grades (from release 1.5)
+-------------------------------
+
+From release 1.5 one layout serves two speed grades, as parts binned from
+one mask set. The 1.188 GHz grade is the one specified above. The 1.32 GHz
+grade (``dde_fast``) runs ``clk`` at 0.758 ns, eight cycles per 165 MHz
+pixel slot, with ``s_axi_aclk`` at 1.516 ns, still divided by two from
+``clk``. The function, the ports, every cycle count of :doc:`interface` and
+both latency bounds are the same in both grades. The layout is closed at
+0.758 ns and signed off at both periods, and the constraints take the grade
+from the variable ``CLK_PERIOD``. Both grades are signed off at every corner,
+so the grade of a part is the SoC's choice of bin and not a property of this
+block. The sustained bench runs at each grade's own period, and each grade's
+power and IR drop take the activity of its own run.
+
+.. list-table:: Timing budget (ps, SS unless noted)
+   :header-rows: 1
+
+   * - item
+     - 1.188 GHz
+     - 1.32 GHz
+   * - ``clk`` period
+     - 842
+     - 758
+   * - ``s_axi_aclk`` period
+     - 1,684
+     - 1,516
+   * - uncertainty, setup and hold
+     - 25 and 8
+     - 25 and 8
+   * - between ``clk`` and ``s_axi_aclk``, with the 20 ps pin skew
+     - 45 and 28
+     - 45 and 28
+   * - derates, cells and nets (SRAMs 10 %)
+     - 5 %
+     - 5 %
+   * - ``clk`` insertion at SS and FF (mean at the registers)
+     - 278 and 188
+     - the same tree
+   * - derate on 100 ps of unshared clock path
+     - 10
+     - 10
+   * - DMA input and output, 45 %
+     - 379
+     - 341
+   * - descriptor output and ``desc_ready``, 55 %
+     - 463
+     - 417
+   * - warp-grid input and output, 40 %
+     - 337
+     - 303
+   * - AXI4-Lite input and output, 40 % of ``s_axi_aclk``
+     - 674
+     - 606
+   * - left inside the block for a register-to-register path
+     - 817
+     - 733
+
+Port budgets count from the registers' mean clock arrival, as the
+integration notes state, so the insertion delay is not charged to a port
+path. A port path inside the block has the period less its budget and the
+setup uncertainty, so a DMA input has 438 ps at 1.188 GHz and 392 ps at
+1.32 GHz.
+The AXI ports keep more than 880 ps at either grade. The crossing between
+the clocks is timed on one ``clk`` period, because an ``s_axi_aclk`` edge is
+also a ``clk`` edge, and loses the 20 ps pin skew on top of the uncertainty.
+
+No pipeline stage was added for the faster grade. At 0.758 ns the placed
+design met setup with ideal clocks, and after the tree the remaining misses
+(lane arithmetic and the front end's filter sums) were repaired by sizing
+and by SLVT cells on the failing paths, within the 32 % share. Both latency
+bounds therefore keep the counts that the RTL's parameters give: at the
+farthest slices 9 or 10 cycles from filter output to cell-bank write (the
+extra cycle waits for the phase of the slice's rewrite, which the bank
+schedule fixes), against 16, and 5 cycles from cell-bank read to lane
+input, against 6. The slot keeps its 8 cycles. The clock tree follows the
+plan of release 1.3 (gate copies by region under the tree builder's tree),
+built again on the new placement, with an insertion delay of 278 ps at SS.
+
+At 1.32 GHz the SRAMs take their stated power scaled by the clock ratio
+(3.333, 2.222 and 1.111 mW), and IR drop is judged against the same 3 %
+per rail. A pixel rate of 147.8 Mpixel/s, the 133 Mpixel/s of 720p120 scaled
+by the same ratio, is the faster grade's throughput target.
+
 Clocks and resets
 -----------------
 
