@@ -159,14 +159,16 @@ hold-classes:
 	sed -n '/^Hold buffers/,$$p' $(LOGS_DIR)/hold_classes.log | tee $(REPORTS_DIR)/hold_classes.rpt
 
 # WORST PATHS
-# The worst setup endpoints at the slow corner, by class, after placement
-# (ideal clocks, estimated wires), after the clock tree (estimated wires) or
-# on the final layout (extracted wires): PATHS_STAGE = place, cts or final.
+# The worst setup endpoints at the slow corner, by class, before and after
+# the placement's repair (ideal clocks, estimated wires), after the clock
+# tree (estimated wires) or on the final layout (extracted wires):
+# PATHS_STAGE = spares, place, cts or final.
 PATHS_STAGE ?= final
-PATHS_RESULT = $(if $(filter place,$(PATHS_STAGE)),3_place,$(if $(filter cts,$(PATHS_STAGE)),4_cts,6_final))
+PATHS_RESULT = $(if $(filter spares,$(PATHS_STAGE)),3_2_spares,$(if $(filter place,$(PATHS_STAGE)),3_place,\
+	$(if $(filter cts,$(PATHS_STAGE)),4_cts,6_final)))
 worst-paths: export PATHS_DB := $(RESULTS_DIR)/$(PATHS_RESULT).odb
 worst-paths: export PATHS_SPEF := $(if $(filter final,$(PATHS_STAGE)),$(RESULTS_DIR)/6_final.spef)
-worst-paths: export PATHS_TREE := $(if $(filter place,$(PATHS_STAGE)),0,1)
+worst-paths: export PATHS_TREE := $(if $(filter spares place,$(PATHS_STAGE)),0,1)
 worst-paths: export PATHS_COUNT := 20
 worst-paths:
 	test -f $(PATHS_DB) || (echo "worst-paths: no database $(PATHS_DB)"; exit 1)

@@ -347,3 +347,15 @@ hold is not judged there. Overflow and DRC counts need a routed design.
      - 0 (stock markers only)
      - 50,119 cells on both; no cell added, removed, moved or resized
      - :doc:`r34_release`
+
+   * - r35
+     - release 1.5, the merged RTL closed at 0.758 ns: worst paths by
+       class on release 1.3's layout at 0.758 ns and after each repair;
+       routed
+     - +17.7 at 0.758 ns
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 51,944 cells, 10.9 % SLVT, 1,101 hold buffers
+     - :doc:`r35_fast_grade_layout`
