@@ -392,8 +392,8 @@ When requests meet
        withholds no slot sets nothing
    * - marker error seen in ``STATUS`` and in ``MARKER_ERRORS``
      - ``STATUS.MARKER_ERROR`` is set at the first ``s_axi_aclk`` edge at
-       least two ``clk`` edges after the error, so it may trail the counter
-       by one ``s_axi_aclk`` cycle
+       least three ``clk`` edges after the edge that takes the bad pixel
+       word, so it may trail the counter by one ``s_axi_aclk`` cycle
    * - counter read in the cycle the counter steps
      - the value from before the step; a counter shows an event at most 8
        ``clk`` cycles after it happens at the port

@@ -45,6 +45,12 @@ What runs
        into every SRAM macro (``tests/scan_en/``) holds its chip enable
        low while ``scan_en`` is high. It counts for coverage and mutants
        while working, not at a release
+   * - status bench
+     - ``[[extra_bench]]`` in ``signoff/dde.toml``:
+       ``tests/output_stall/dde_status_tb.sv``, four runs
+     - ``STATUS`` against output stalls, marker errors and core resets,
+       in cases that the testbench leaves out (see below); counts for
+       coverage and mutants like the extra bench above
    * - sign-off
      - ``make bench-signoff``
      - the testbench in the sign-off's simulator, coverage of lines and
@@ -289,9 +295,9 @@ written for the test, not how the real patch could fail.
 Output-stall runs (release 1.4)
 -------------------------------
 
-Release 1.4 is signed off on a patched copy (``build/eco/src``), as
-:doc:`eco` describes. The testbench patch ``eco/tb.patch`` was written from
-:doc:`interface` alone, without the RTL patch. It adds one test,
+The output-stall change came as an ECO in release 1.4 and is part of the
+RTL from release 1.5. Its testbench patch, written from :doc:`interface`
+alone, is now part of ``tb/dde_tb.sv``. It adds one test,
 ``output_stall``, chained after ``registers``, so the bench keeps its
 twelve runs:
 
@@ -312,27 +318,66 @@ twelve runs:
 The eleven other runs hold bit 2 at 0 wherever no beat has waited since
 the last clear, so ``workload``, ``idle`` and ``registers`` check it
 exactly. After a waiting beat the bit is free until a clear at least 200
-cycles later. The test takes 0.55 s, and the twelve runs took 34.8 s on
-the patched RTL in the sign-off's simulator. Eleven faults planted in the
-status bit in scratch copies (never set, cleared by a write to bit 0 or
-bit 1, clear winning over set, set one edge early or late, a hold of three
-cycles, an AXI reset that keeps the bit or lets a set through, a core
-reset that clears it, the bit always set) each made a run end in BENCH
-FAIL.
+cycles later. Eleven faults planted in the status bit in scratch copies
+(never set, cleared by a write to bit 0 or bit 1, clear winning over set,
+set one edge early or late, a hold of three cycles, an AXI reset that
+keeps the bit or lets a set through, a core reset that clears it, the bit
+always set) each made a run end in BENCH FAIL.
 
-Not run: a stall in the drain after a marker error, two bits set at the
-same edge, a write of 1 to all three bits at a setting edge, the core
-reset placed against ``E1`` to ``E3``, and the 8-lane build. Review rows
-M-2 to M-11 in :doc:`design_review` name them.
+Status bench (release 1.5)
+--------------------------
 
-On the ECO's layout the ECO check compares every endpoint of the edited
-netlist with the patched synthesis over 4,096 random patterns, and each
-taken flop's clock with its register's. Its two bad netlists fail it: an
-inverter of the patch made a buffer, and the status flop moved to a
-``clk`` leaf. The four-state reset check, scan shift through all 16
-chains (the four taken flops stay in them), the floorplan check with the
-list of taken spares, the bus report, the view check and the mask
-comparison run on the ECO's netlist and layout in ``make eco-signoff``.
+The testbench is locked, so the cases that it leaves out stand in a bench
+of their own, ``tests/output_stall/dde_status_tb.sv``, written from
+:doc:`interface` alone. It drives its own frames of one strip and reads
+only the ports. Each run passes at both grades' periods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - ``drain_stall``
+     - a matcher stall with no pixel waiting leaves ``STATUS`` at 0; a bad
+       pixel then starts the drain in a stall. A read at the edge that sets
+       ``MARKER_ERROR`` sees nothing, four edges later it sees
+       ``MARKER_ERROR`` alone, and deep in the stall both bits are set,
+       each by its own event. The seed puts the bad pixel on either phase
+       of ``s_axi_aclk``. The descriptors of the cut frame match its
+       count and tags, and a whole frame after it sets only ``FRAME_SENT``
+   * - ``same_edge``
+     - ``OUTPUT_STALL`` and ``MARKER_ERROR`` set at one edge, on both
+       phases: a read at that edge sees neither, later reads see both, and
+       a write of 1 to one bit clears that bit alone
+   * - ``clear_all``
+     - a write of 1 to bits 0, 1 and 2 at the edge that sets each bit in
+       turn, with the other two set before: only the bit being set
+       survives, and a read at that edge returns the old value
+   * - ``reset_sweep``
+     - a core reset taking effect at ``E1`` - 1 to ``E1`` + 5, each with
+       ``E3`` on both phases (14 rounds): lost at ``E1`` or ``E2`` or
+       earlier, free at ``E3``, set after ``E3``, checked in reset and
+       after it ends
+
+The four runs take about 6 s together. A copy that inverts the expected
+value of any one of its 175 checks fails, and so do copies of the RTL in
+which clear wins over set on ``OUTPUT_STALL`` (``clear_all``) or the core
+reset leaves the stall's hold registers set (``reset_sweep``). Two points
+came out of writing it:
+
+- The interface said that ``MARKER_ERROR`` is set at the first
+  ``s_axi_aclk`` edge "at least two ``clk`` edges after the error". The
+  RTL sets it at the first such edge at least three edges after the edge
+  that takes the bad word, which is the same when that edge is even and
+  one ``s_axi_aclk`` cycle later when it is odd. The interface now states
+  the count from the take, and ``drain_stall`` checks it on both phases.
+- ``OUTPUT_STALL`` and ``FRAME_SENT`` cannot be set at one edge from the
+  ports: the last withheld slot sets its bit at least one edge before the
+  frame's last beat can set ``FRAME_SENT`` (review row M-4). The
+  ``same_edge`` run therefore pairs ``OUTPUT_STALL`` with ``MARKER_ERROR``.
+
+Not run: the 8-lane build of the whole block (the slice, gather and lanes
+unit tests run at both lane counts).
 
 What the sign-off left estimated
 --------------------------------

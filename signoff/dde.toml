@@ -52,6 +52,16 @@ top = "dde_tb"
 files = ["tb/dde_tb.sv", "tests/scan_en/dde_chip_enable_check.sv"]
 plusargs = ["+test=scan_en"]
 
+# A bench of STATUS against output stalls, marker errors and core resets,
+# in the cases that the locked testbench leaves out: a stall in the drain
+# after a marker error, two bits set at one edge, a write of 1 to all three
+# bits at a setting edge, and a core reset swept across a withheld slot's
+# edges.
+[[extra_bench]]
+top = "dde_status_tb"
+files = ["tests/output_stall/dde_status_tb.sv"]
+plusargs = ["+test=drain_stall +seed=1", "+test=same_edge +seed=2", "+test=clear_all +seed=3", "+test=reset_sweep +seed=4"]
+
 [vars]
 results = "build/flow/results"         # -D results=FOLDER for a kept copy of a layout
 
