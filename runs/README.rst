@@ -359,3 +359,15 @@ hold is not judged there. Overflow and DRC counts need a routed design.
      - 0
      - 51,944 cells, 10.9 % SLVT, 1,101 hold buffers
      - :doc:`r35_fast_grade_layout`
+
+   * - r36
+     - release 1.5, recorded sign-off of both grades on ``27d062e``:
+       SIGNOFF PASS on ``dde`` (0.842 ns) and ``dde_fast`` (0.758 ns),
+       every own check at both; ``runs/signoff.csv`` renewed
+     - +77.9 at 0.842 ns, +22.6 at 0.758 ns
+     - 0
+     - +10.0
+     - 0
+     - 0 (stock markers only)
+     - 52,246 placed cells, 10.9 % SLVT; IR 1.17 % at 0.758 ns
+     - :doc:`r36_recorded_signoff`
