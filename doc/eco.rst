@@ -27,7 +27,10 @@ sites of every layer (commit ``ad1f6dd`` holds its patches, configuration
 and scripts). Release 1.3 carries spare clusters (see the section "Spare
 cells" of :doc:`specification`), and release 1.4, which adds
 ``STATUS.OUTPUT_STALL``, is made from them in the metal and via layers
-alone. The scripts below are those of a metal-only change.
+alone (commit ``b51d98d`` holds its change's files). From release 1.5 the
+change is in the RTL, and main holds no change. The scripts below are
+those of a metal-only change, and a change also brings
+``eco/spare_hold.txt``, the pins that take a spare delay cell.
 
 Stages
 ------

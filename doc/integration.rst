@@ -89,7 +89,8 @@ through spare gates of x1 strength. They stay inside the 40 % port budget
 (the new status register has +380.7 ps of setup at SS). The arcs of
 ``s_axi_rdata[2]`` change shape, and no other port moves by more than
 2 ps. The top takes ``eco/views/dde_ss.lib`` and ``eco/views/dde_ff.lib``
-for release 1.4, and ``views/dde.lef`` for both releases.
+of commit ``b51d98d`` for release 1.4, and ``views/dde.lef`` for both
+releases.
 
 Release 1.5
 -----------
