@@ -50,6 +50,7 @@ module dde_axi_regs_tb;
   logic        frame_done;
   logic        descriptor_done;
   logic        frame_sent = 1'b0;  // driven by the top-level bench only
+  logic        output_stall = 1'b0;  // driven by the top-level bench only
   logic [10:0] cfg_frame_width;
   logic [9:0]  cfg_frame_height;
   logic [8:0]  cfg_strip_width;
