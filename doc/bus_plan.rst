@@ -206,13 +206,14 @@ decision registers (x = 44 to 62 um) and its credit register (x = 162 um)
 to the register unit's status registers (x = 7 to 11 um) in the west, over
 at most 60 um from the decision registers and 130 um from the credit
 register, which already feeds the decision logic there. It has no
-station: the slot controller's ``output_stall`` register and the register
-unit's hold registers are spare flops near that logic. The ECO's sign-off
-times these stages with the other paths. On the layout of release 1.4
-(r32) their setup slack at SS is +256.5 ps into ``output_stall`` (the
-worst path starts at the report queue's head), +388.2 ps and +349.6 ps
-into the two hold registers, +380.7 ps into the status bit (from the
-AXI4-Lite write inputs) and +458.4 ps into ``s_axi_rdata[2]``.
+station. In release 1.4 its registers were spare flops near that logic,
+and on that layout (r32) their setup slack at SS was +256.5 ps into
+``output_stall`` (the worst path starts at the report queue's head),
++388.2 ps and +349.6 ps into the two hold registers, +380.7 ps into the
+status bit (from the AXI4-Lite write inputs) and +458.4 ps into
+``s_axi_rdata[2]``. From release 1.5 the event is in the RTL, its
+registers are placed with the logic around them, and the sign-off times
+its stages with every other path.
 
 The geometry station's valid bit drives nothing, so the layout holds its 46
 data registers and clock gate only.
@@ -377,11 +378,12 @@ must fail with a FAIL line:
 Results on the routed layout
 ----------------------------
 
-On the routed layout of the release run (r15, propagated clocks,
-parasitics extracted from the routing) every bus has its planned stations,
-every station lies within 1.9 um of its planned place and spreads over at
-most 6.8 um, and every stage meets its cycle. ``runs/r15_bus_report.txt``
-holds the report; r13 and r14 gave the same.
+On the routed layout of release 1.5 (r36, propagated clocks, parasitics
+extracted from the routing) every bus has its planned stations, every
+station lies within 2.6 um of its planned place and spreads over at most
+9.1 um, and every stage meets its cycle at both grades.
+``runs/r36_signoff_excerpt.txt`` holds the report's verdict lines. The
+worst stage of each bus is the same at both grades.
 
 .. list-table::
    :header-rows: 1
@@ -389,60 +391,60 @@ holds the report; r13 and r14 gave the same.
    * - bus
      - stations
      - worst stage
-     - slack (ps)
-     - result
+     - slack at 0.842 ns (ps)
+     - slack at 0.758 ns (ps)
    * - filter broadcast
      - 11/11
-     - 4 (3 to destination)
-     - +346.1
-     - PASS
+     - 2 (1 to 2)
+     - +491.7
+     - +407.7
    * - cell return
      - 16/16
      - 3 (2 to destination)
-     - +338.3
-     - PASS
+     - +445.0
+     - +361.0
    * - descriptor
      - 1/1
      - 2 (1 to destination)
-     - +348.5
-     - PASS
+     - +526.0
+     - +442.0
    * - warp grid
      - 1/1
      - 1 (source to 1)
-     - +258.2
-     - PASS
+     - +304.9
+     - +254.5
    * - geometry
      - 1/1
      - 2 (1 to destination)
-     - +441.2
-     - PASS
+     - +447.2
+     - +363.2
    * - gather start
      - 10/10
-     - 3 (2 to destination)
-     - +348.4
-     - PASS
+     - 2 (1 to 2)
+     - +511.2
+     - +427.2
    * - step
      - 2/2
      - 3 (2 to destination)
-     - +389.9
-     - PASS
+     - +385.1
+     - +301.1
    * - push report
      - 2/2
      - 1 (source to 1)
-     - +111.3
-     - PASS
+     - +168.2
+     - +84.2
    * - counter events
      - 4/4
-     - 5 (4 to destination)
-     - +346.8
-     - PASS
+     - 3 (2 to 3)
+     - +536.5
+     - +452.5
    * - beat sent
      - 1/1
      - 2 (1 to destination)
-     - +462.8
-     - PASS
+     - +460.3
+     - +376.3
 
 The tightest stage is the first of the push report, from the input unit
-to ``u_report_st1``, with 111 ps to spare. Every other stage has more than
-250 ps, so the routed wires and the clock skew have not made any hop
-critical.
+to ``u_report_st1``, with 168 ps to spare at 0.842 ns and 84 ps at 0.758
+ns. Every other stage has more than 250 ps at either grade, so the routed
+wires and the clock skew have not made any hop critical.

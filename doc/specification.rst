@@ -567,8 +567,8 @@ power and IR drop take the activity of its own run.
    * - derates, cells and nets (SRAMs 10 %)
      - 5 %
      - 5 %
-   * - ``clk`` insertion at SS and FF (mean at the registers)
-     - 278 and 188
+   * - ``clk`` insertion at SS and FF (mean at the registers, r36)
+     - 268 and 183
      - the same tree
    * - derate on 100 ps of unshared clock path
      - 10
@@ -608,7 +608,8 @@ extra cycle waits for the phase of the slice's rewrite, which the bank
 schedule fixes), against 16, and 5 cycles from cell-bank read to lane
 input, against 6. The slot keeps its 8 cycles. The clock tree follows the
 plan of release 1.3 (gate copies by region under the tree builder's tree),
-built again on the new placement, with an insertion delay of 278 ps at SS.
+built again on the new placement, with an insertion delay of 268 ps at SS
+(r36).
 
 At 1.32 GHz the SRAMs take their stated power scaled by the clock ratio
 (3.333, 2.222 and 1.111 mW), and IR drop is judged against the same 3 %
