@@ -23,7 +23,7 @@ define unit_run
 	@echo "$(1): $$(tail -1 $(UNIT_DIR)/$(1).log)"
 endef
 
-.PHONY: model-test unit-test bench-signoff fast-design ci signoff base-signoff fast-signoff
+.PHONY: model-test unit-test bench-signoff fast-design ci ci-bench ci-layout signoff base-signoff fast-signoff
 
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
@@ -44,14 +44,28 @@ unit-test:
 
 # Lock, design, testbench, coverage and mutants, as the sign-off runs them.
 bench-signoff:
-	signoff run signoff/dde.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench
+	signoff run signoff/dde.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench
 
 # The 1.32 GHz grade's lock and design file. Its bench is the same as the
 # 1.188 GHz grade's at a shorter period, and runs in its whole sign-off.
 fast-design:
-	signoff run signoff/dde_fast.toml --only lock,design -j $(THREADS) --out build/signoff/fast_design
+	signoff run signoff/dde_fast.toml --only lock,design -j $(SIGNOFF_JOBS) --out build/signoff/fast_design
 
-ci: model-test unit-test bench-signoff fast-design ci-flow checks checks-cases bus-report
+# The sign-off's bench part and the layout part run side by side, each in a
+# make of its own: the layout keeps THREADS, so it repeats, and the sign-off
+# takes the cores that are left.
+CI_SIGNOFF_JOBS ?= 7
+
+ci:
+	$(MAKE) --no-print-directory -j 2 ci-bench ci-layout
+
+ci-bench:
+	$(MAKE) --no-print-directory model-test unit-test
+	$(MAKE) --no-print-directory bench-signoff fast-design SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS)
+
+ci-layout:
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory checks checks-cases bus-report
 
 # WHOLE SIGN-OFF
 # The layout from the RTL to the GDS, then the sign-off command and the
