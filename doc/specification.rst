@@ -511,16 +511,15 @@ registers is under 60 um, and the one from ``credit_ok`` 100 to 130 um,
 as long as the path that already feeds the start decision there. Both are
 single stages of the plan (see :doc:`bus_plan`), timed by the sign-off.
 
-Release 1.4 is a metal-only change of release 1.3 (see :doc:`eco`). Its
-four registers and their logic are spare cells, mapped as the section
-"Spare cells" says. ``output_stall`` and the two hold registers take
-``clk`` spares and the status bit takes one of the six ``s_axi_aclk``
-spares of the west region. None of them is enabled or gated, so no hold
-multiplexer is needed, and each takes its unit's reset in its data input.
-A taken flop keeps its spare's name, so that the layout shows no cell
-added or removed, and the mapping's list gives the register that it
-stands for. No flop of the change is a bus station, so none is renamed
-into a station's hierarchy.
+Release 1.4 was a metal-only change of release 1.3 (see :doc:`eco`), and
+from release 1.5 the change is in the RTL, placed and timed like the rest
+of the logic. In release 1.4 its four registers and their logic were spare
+cells, mapped as the section "Spare cells" says. ``output_stall`` and the two hold registers took
+``clk`` spares and the status bit one of the six ``s_axi_aclk`` spares of
+the west region. None of them is enabled or gated, so no hold multiplexer
+was needed, and each takes its unit's reset in its data input. A taken
+flop kept its spare's name, so that the layout showed no cell added or
+removed, and the mapping's list gave the register that it stood for.
 
 Throughput
 ----------

@@ -371,3 +371,16 @@ hold is not judged there. Overflow and DRC counts need a routed design.
      - 0 (stock markers only)
      - 52,246 placed cells, 10.9 % SLVT; IR 1.17 % at 0.758 ns
      - :doc:`r36_recorded_signoff`
+
+   * - r37
+     - release 1.5, release run of both grades on a fresh clone of
+       ``929386d``: SIGNOFF PASS at the release bars on ``dde`` (31
+       checks) and ``dde_fast`` (30), nothing open, every own check; the
+       DEF of r36
+     - +77.9 at 0.842 ns, +22.6 at 0.758 ns
+     - 0
+     - +10.0
+     - 0
+     - 0 (stock markers only)
+     - 52,246 placed cells, 10.9 % SLVT
+     - :doc:`r37_release`
