@@ -7,7 +7,7 @@ r35 (the same layout, rebuilt from synthesis after a constraint edit that
 changed no value). Both levels gave SIGNOFF PASS, ``dde`` with 30 checks
 passed and ``dde_fast`` with 29 (it has no planted faults of its own), and
 every own check passed at both grades. The run took 95 minutes beside the
-bench's helper runs, of which the mutants took 85. ``runs/signoff.csv``
+status bench's trial runs, of which the mutants took 85. ``runs/signoff.csv``
 was renewed for ``dde`` and gained the rows of ``dde_fast``; the rows of
 the 1.4 ECO level, which left main, are gone.
 ``runs/r36_signoff_excerpt.txt`` has each level's checks.
