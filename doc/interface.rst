@@ -236,8 +236,9 @@ cycles at most.
 
 Once ``desc_valid`` is high, ``desc_valid`` and every ``desc_*`` output
 hold until the beat is taken, except at a core reset. While input is
-dropped after a marker error, ``pix_ready`` stays high unless the input
-buffer is full.
+dropped (after reset, after a marker error and after a frame's last pixel,
+see :doc:`specification`, Pixel input), ``pix_ready`` stays high unless
+the input buffer is full.
 
 ``STATUS.MARKER_ERROR`` is kept by the AXI reset domain, so an AXI reset
 clears it and a core reset does not. The three counters belong to the core
@@ -295,8 +296,28 @@ With the matcher always ready, credit never holds a slot back, so the bit
 stays clear and the workload's rate is unchanged. A matcher stall while the
 DMA leaves the engine idle sets nothing, because no slot waits: between
 frames, or while a strip waits for pixels, the controller has no start to
-make. A stall during a flush sets the bit, since the flush's slots wait for
-the FIFO like pixel slots.
+make.
+
+In a flush or a drain a slot is due at every decision, whether or not it
+carries a descriptor, so every decision that finds more than 8 beats
+committed and not seen taken withholds a slot. There the ports show the
+slot grid only while descriptors leave at the slot rate, and the rule of a
+steady stream holds while they do. Beyond that:
+
+- A stall sets the bit when ``desc_ready`` is low at every edge from the
+  one that offers the first beat of a descriptor until ``2 SLOT_CYCLES``
+  edges later (16 at 16 lanes, 32 at 8 lanes), and the two descriptors
+  that leave after it are its neighbours in the same emitted row. The
+  three final passes fall in consecutive slots, so the third one's slot
+  finds the first two committed. Across the end of an emitted row the
+  stall must be longer by one slot for each column outside the emitted
+  window.
+- A stall that begins after every descriptor of the strip was taken sets
+  nothing in that flush or drain.
+- Otherwise the bit is free. A stall that begins with only one or two
+  descriptors of the strip left to be taken is such a case, because the
+  outcome depends on how many flush or drain slots follow the last final
+  pass.
 
 With ``D`` the cycle of a withheld slot and ``E1`` the ``clk`` edge that
 ends it, the bit is set at the first ``s_axi_aclk`` edge from ``E3``, the
@@ -310,7 +331,8 @@ so software that ignores it is unaffected.
 
 Geometry registers (``FRAME_SIZE``, ``STRIP_WIDTH``, ``CLIP_LEVEL``) may be
 written at any time. The engine copies them when it accepts a frame start,
-so a write applies from the next frame on.
+and each frame keeps one value of each for its whole length. Which frame a
+write reaches is given in `When requests meet`_.
 
 When requests meet
 ------------------
@@ -330,6 +352,8 @@ When requests meet
        the read address
    * - a second write before ``bready`` took the first response
      - ``awready`` and ``wready`` stay low until the response is taken
+   * - a second read before ``rready`` took the first response
+     - ``arready`` stays low until the response is taken
    * - read and write in the same cycle, same register
      - a read whose address is taken at the same edge as the later of a
        write's address and data returns the value from before the write
@@ -381,8 +405,9 @@ When requests meet
      - all three clear, except a bit that the same edge sets
    * - matcher stall during a strip's flush, or during the drain after
        a marker error (from release 1.4)
-     - the withheld flush or drain slots set ``OUTPUT_STALL``, and a
-       marker error also sets ``MARKER_ERROR``, each by its own event
+     - ``OUTPUT_STALL`` as `Output stall (from release 1.4)`_ gives for
+       a flush or a drain, and a marker error also sets ``MARKER_ERROR``,
+       each by its own event
    * - matcher stall with no pixel waiting and no flush or drain running
        (from release 1.4)
      - ``OUTPUT_STALL`` stays clear
@@ -397,15 +422,14 @@ When requests meet
    * - counter read in the cycle the counter steps
      - the value from before the step; a counter shows an event at most 8
        ``clk`` cycles after it happens at the port
-   * - write of a geometry register in the cycle a frame start is accepted
-     - the frame gets the old or the new value, which is free; software
-       writes between frames
+   * - write of a geometry register near a frame start
+     - a write that takes effect at or before the ``clk`` edge that takes
+       the frame start's word applies to that frame, and one that takes
+       effect at a later edge applies from the next frame start
    * - write to a read-only register or an unmapped address
      - ignored, response OKAY
-   * - marker error
-     - see :doc:`specification`, pixel input
-   * - frame start where it is not expected
-     - counted as a marker error, and starts the new frame
+   * - marker error, and frame start where it is not expected
+     - see :doc:`specification`, Pixel input
 
 Resets
 ------
