@@ -933,7 +933,7 @@ r25 the release run.
      - the ``dde`` sign-off at 0.842 ns on the layout closed at 0.758 ns (r36)
    * - F-15
      - Throughput at 0.758 ns. The engine can reach 164.75 Mpixel/s, and the
-       credit round trip counts in cycles, so the 24-beat FIFO still allows
+       credit round trip counts in cycles, so the 16-beat FIFO still allows
        back-to-back slots.
      - sound
      - None needed.

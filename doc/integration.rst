@@ -155,14 +155,28 @@ Clocks and resets
   between the two pins, added to the uncertainty between the clocks. The
   top must hold the skew between the two pins within 20 ps at every corner.
 - The models contain the clock insertion delay as clock-tree arcs of the
-  clock pins. From ``clk`` the registers are reached after 285 to 316 ps
-  at SS and 200 to 217 ps at FF (latest arrival, rising edge, over the
-  input slew range), and the SRAMs, which are clocked early, from 139 ps
-  at SS and 99 ps at FF. ``s_axi_aclk`` is delayed inside the block to
-  match at FF: 280 to 299 ps at SS and 186 to 194 ps at FF. The top
-  balances its tree to these figures. Releases 1.1 and 1.2 had 294 to
-  325 ps and 208 to 225 ps on ``clk``, and release 1.0 348 to 393 ps and
-  227 to 251 ps, so a top built for them must be balanced again.
+  clock pins, and these arcs are the reference for the top's tree. For
+  the rising edge over the models' input slew range they give:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - arc
+       - SS
+       - FF
+     * - ``clk`` to registers, latest
+       - 284.0 to 315.2 ps
+       - 199.0 to 217.0 ps
+     * - ``clk`` to SRAMs (clocked early), earliest
+       - 140.4 to 171.5 ps
+       - 103.2 to 121.1 ps
+     * - ``s_axi_aclk`` to registers, latest
+       - 263.8 to 282.7 ps
+       - 174.7 to 183.1 ps
+
+  ``s_axi_aclk`` is delayed inside the block to the mean insertion of
+  ``clk`` at FF. A top balanced for an earlier release must be balanced
+  again to these arcs.
 - ``rst_n`` is asynchronous and synchronized inside. ``s_axi_aresetn`` is
   synchronous to ``s_axi_aclk`` and must meet the AXI input budget.
 - The matcher shares ``rst_n``. A core reset can cut a descriptor between
@@ -255,8 +269,8 @@ What the top must check
 - Flat timing of the block's ports with the neighbours, since the models
   were checked against the block alone. Flat timing at the top can read
   hold inside the block a few picoseconds worse than the block alone, and
-  the block's hold slack at FF is +9.4 ps (r29, and the same in the
-  recorded clean rebuild r30).
+  the block's hold slack at FF is +10.0 ps (r36, and the same in the
+  release run r37).
 
 Descriptor seams
 ----------------
