@@ -33,7 +33,7 @@ Parameters
      - 32 / ``LANES``
      - a slot starts only on a cycle whose number is a multiple of ``ALIGN``
    * - ``FLUSH_EXTRA``
-     - F, see `Flush`_
+     - see `Flush`_
      - slots after the ``W`` flush slots of a strip
    * - ``OUT_DEPTH``
      - see `Flow control`_
@@ -42,11 +42,11 @@ Parameters
 Strips and emitted descriptors
 ------------------------------
 
-A frame is ``F`` columns by ``H`` rows (registers ``FRAME_WIDTH`` and
-``FRAME_HEIGHT``, 1280 x 720 at reset). It is cut into strips of ``W``
-columns (``STRIP_WIDTH``, 256 at reset). Every strip holds all ``H`` rows of
-its columns, and the DMA sends each strip in raster order, row by row, strip
-after strip.
+A frame is ``F`` columns by ``H`` rows (fields ``WIDTH`` and ``HEIGHT`` of
+register ``FRAME_SIZE``, 1280 x 720 at reset). It is cut into strips of
+``W`` columns (``STRIP_WIDTH``, 256 at reset). Every strip holds all ``H``
+rows of its columns, and the DMA sends each strip in raster order, row by
+row, strip after strip.
 
 Strip ``k`` starts at frame column ``s(k)``:
 
@@ -228,9 +228,9 @@ on every pixel of its strip:
      - last strip of frame
      - ``s(k) = F - W``
 
-A pixel with bits 8, 10 and 12 all set is a frame start. The geometry
-(``F``, ``H``, ``W``, ``CLIP``) is copied from the registers when a frame
-start is accepted, and holds for the whole frame.
+A pixel with bits 8, 10 and 12 set and bits 15:14 clear is a frame start.
+The geometry (``F``, ``H``, ``W``, ``CLIP``) is copied from the registers
+when a frame start is accepted, and holds for the whole frame.
 
 The engine waits for a frame start after reset, after a marker error and
 after the last pixel of a frame, and drops every word that is not one
@@ -240,20 +240,20 @@ Within a frame the engine expects the pixels of the geometry in order, and
 checks every marker bit and bits 15:14 of every pixel. A pixel that differs
 from the expectation is a marker error:
 
-- ``STATUS.MARKER_ERROR`` is set and ``MARKER_ERRORS`` counts one
-- the strip in progress is abandoned: descriptors whose gather was issued
+- ``STATUS.MARKER_ERROR`` is set and ``MARKER_ERRORS`` counts one.
+- The strip in progress is abandoned. Descriptors whose gather was issued
   before the error still leave, and no later descriptor of that frame does.
-  If the error is found after ``p`` pixels of the strip were accepted, the
-  gathers of items ``i <= p - 1 - (10 W + 14)`` were issued, and those
-  inside the emitted window leave. An error on a strip's first pixel leaves
-  the previous strip complete.
-- input is dropped until the next frame start, which is accepted at once;
-  a frame start that arrives where it is not expected counts as an error
-  and starts the new frame
-- while input is dropped, a pixel is a frame start only if bits 8, 10 and
-  12 are set and bits 15:14 are clear
-- while input is dropped, ``pix_ready`` stays high, so a broken frame
-  drains from the DMA at full rate
+  If the error is found after ``p`` pixels of the strip passed their checks
+  (the bad word is not counted), the gathers of items
+  ``i <= p - 1 - (10 W + 14)`` were issued, and those inside the emitted
+  window leave. An error on a strip's first pixel leaves the previous strip
+  complete.
+- Input is dropped until the next frame start, which is accepted at once.
+  ``pix_ready`` while input is dropped is given in :doc:`interface`.
+
+A frame start where a pixel of the frame is expected is such a marker
+error, and it opens the new frame at once. An unexpected frame start that
+fails its check counts two marker errors and opens no frame.
 
 A pixel that is dropped is not counted again, so one broken line counts
 once. The new frame starts on an emptied pipeline: its first slot waits
@@ -289,20 +289,21 @@ time to land.
 Flush
 ~~~~~
 
-After the last pixel of every strip the controller runs ``W + F`` flush
-slots without taking a pixel. The first ``W`` of them feed the last row's
-one-sided gradient (the front end replicates row ``H - 1``), and the rest
-issue the last gathers and let the lanes send their last descriptors. The
-gather of the strip's last descriptor, item ``(H-10) W + W - 10``, falls in
-slot ``H W + W + 4``, so F covers those 5 slots plus the lanes' slot lag:
+After the last pixel of every strip the controller runs
+``W + FLUSH_EXTRA`` flush slots without taking a pixel. The first ``W`` of
+them feed the last row's one-sided gradient (the front end replicates row
+``H - 1``), and the rest issue the last gathers and let the lanes send
+their last descriptors. The gather of the strip's last descriptor, item
+``(H-10) W + W - 10``, falls in slot ``H W + W + 4``, so ``FLUSH_EXTRA``
+covers those 5 slots plus the lanes' slot lag:
 
 ``FLUSH_EXTRA = 4 + ceil((t_v + t_r + 1) / SLOT_CYCLES) + ceil((t_i + 1) / SLOT_CYCLES)``
 
 with ``t_v`` the cycle of a gather's last lane vector after its slot start,
 ``t_r`` the lanes' latency from the last vector to ``final_ready`` and
-``t_i`` the latency from ``final_go`` to ``idle``. This gives 12 at 16 lanes
-and 10 at 8 lanes. The RTL holds F with an assertion: the lanes are idle in
-the decision cycle of every strip's first slot.
+``t_i`` the latency from ``final_go`` to ``idle``. This gives 12 at 16
+lanes and 10 at 8 lanes. The RTL holds ``FLUSH_EXTRA`` with an assertion:
+the lanes are idle in the decision cycle of every strip's first slot.
 
 Memories
 --------
@@ -393,9 +394,10 @@ register at most 13 (or 29) cycles after ``issue_valid``.
 Flow control
 ------------
 
-The input side has a small buffer at the west edge. ``pix_ready`` is high
-when the buffer has room, or while input is dropped, and low in core reset.
-The slot controller sees the buffer's fill a few cycles late, and the buffer
+The input side has a small buffer at the west edge. In a frame
+``pix_ready`` is high when the buffer has room, and in core reset it is
+low. While input is dropped it follows the rule in :doc:`interface`. The
+slot controller sees the buffer's fill a few cycles late, and the buffer
 is deep enough that a sustained stream is not throttled by that round trip.
 
 The output FIFO sits at the east edge. The slot controller counts beats
@@ -525,10 +527,11 @@ Throughput
 ----------
 
 At 16 lanes one slot takes 8 cycles, so the engine takes 148.5 Mpixel/s and
-completes at most 148.5 M descriptors/s. A strip costs ``H W + W + F``
-slots. A frame of 1280 x 720 needs six strips of 720 x 256 pixels, 132.7
-Mpixel/s at 120 frames/s, and the flush adds about 0.15 %. At 8 lanes a slot
-takes 16 cycles and the engine serves 720p at 60 frames/s.
+completes at most 148.5 M descriptors/s. A strip costs
+``H W + W + FLUSH_EXTRA`` slots. A frame of 1280 x 720 needs six strips of
+720 x 256 pixels, 132.7 Mpixel/s at 120 frames/s, and the flush adds about
+0.15 %. At 8 lanes a slot takes 16 cycles and the engine serves 720p at 60
+frames/s.
 
 Speed grades (from release 1.5)
 -------------------------------
@@ -667,9 +670,8 @@ wires and many loads, and the gate level added several hundred gate copies,
 each with the input load of a large buffer. Its SRAM branches could not
 reach the lead window below, so it was dropped.
 
-The insertion delay is 277 ps at SS and 192 ps at FF (the sign-off's mean
-arrival at the registers, r24), against 335 ps and 210 ps in release 1.0.
-We aimed at 250 ps.
+The insertion delay is 267.6 ps at SS and 182.8 ps at FF (the sign-off's
+mean arrival at the registers, r36). We aimed at 250 ps.
 Eight or nine cells stand between the pin and a register, about 25 ps each
 at SS, and the root net alone adds about 20 ps of wire.
 
@@ -680,10 +682,10 @@ of the paths into the SRAMs and the hold of the registers an SRAM feeds,
 whose typical view gives 218 ps of clock-to-output at every corner. Each
 SRAM hangs on an early net of the tree through a short
 string of buffers of its own, and where no net gives a lead in the window
-the nearest one is taken. In the built tree the leads are 42.7 to 75.1 ps
-at FF and 75.5 to 119.5 ps at SS, because the tree slows by more between
-the corners than a short string does. Hold repair pads the SRAM inputs that
-the skew does not cover.
+the nearest one is taken. In the tree of release 1.5 the leads are 35.2
+to 60.9 ps at FF and 65.5 to 96.9 ps at SS (the clock-tree step's report,
+r36's layout), so 16 of the 17 SRAMs lead by less than 60 ps at FF. Hold
+repair pads the SRAM inputs that the skew does not cover.
 
 The ``s_axi_aclk`` tree is delayed at its root to the ``clk`` tree's mean
 insertion at the fast corner, where hold binds. The two trees share no
