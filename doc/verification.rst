@@ -376,6 +376,17 @@ came out of writing it:
   frame's last beat can set ``FRAME_SENT`` (review row M-4). The
   ``same_edge`` run therefore pairs ``OUTPUT_STALL`` with ``MARKER_ERROR``.
 
+Two rules of :doc:`interface` are read from the RTL and checked only in
+part. For a matcher stall in a flush or a drain, ``drain_stall`` and the
+locked bench's flush stall are cases of the rule with three or more
+descriptors left, but no run holds a stall to the ``2 SLOT_CYCLES`` bound
+or across the end of an emitted row. For a geometry write near a frame
+start, the input unit test writes the registers before the frame start's
+word, and no run writes at the edge that takes it. The read channel's
+``arready`` while a response waits, and the two marker errors of an
+unexpected frame start that fails its check, are checked by the register
+and input unit tests.
+
 Not run: the 8-lane build of the whole block (the slice, gather and lanes
 unit tests run at both lane counts).
 
