@@ -304,14 +304,15 @@ committed and not seen taken withholds a slot. There the ports show the
 slot grid only while descriptors leave at the slot rate, and the rule of a
 steady stream holds while they do. Beyond that:
 
-- A stall sets the bit when ``desc_ready`` is low at every edge from the
-  one that offers the first beat of a descriptor until ``2 SLOT_CYCLES``
-  edges later (16 at 16 lanes, 32 at 8 lanes), and the two descriptors
-  that leave after it are its neighbours in the same emitted row. The
-  three final passes fall in consecutive slots, so the third one's slot
-  finds the first two committed. Across the end of an emitted row the
-  stall must be longer by one slot for each column outside the emitted
-  window.
+- A stall sets the bit when ``desc_ready`` is low at every edge from one
+  that offers a beat of a descriptor, any of its beats, until
+  ``2 SLOT_CYCLES`` edges after the edge that offered its first beat (16
+  at 16 lanes, 32 at 8 lanes), and the two descriptors that leave after
+  it are its neighbours in the same emitted row. The three final passes
+  fall in consecutive slots, so the third one's slot finds more than 8
+  beats of the first two committed and not seen taken. Across the end of
+  an emitted row the stall must be longer by one slot for each column
+  outside the emitted window.
 - A stall that begins after every descriptor of the strip was taken sets
   nothing in that flush or drain.
 - Otherwise the bit is free. A stall that begins with only one or two
